@@ -27,3 +27,27 @@ proc split_points {points max_count max_span max_load} {
   return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span $max_load] \
     [split_points [lrange $sorted $half end] $max_count $max_span $max_load]]
 }
+
+# Return the centroid {x y} of a group of points
+proc group_centroid {group} {
+  set count [llength $group]
+  list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / $count}]
+}
+
+# Drive a group of pins from a new buffer placed at x, y um, and return it
+proc drive_group {group master inst_name net_name x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set buffer [odb::dbInst_create $block $master $inst_name]
+  set net [odb::dbNet_create $block $net_name]
+  [$buffer findITerm Y] connect $net
+  foreach point $group {
+    set iterm [lindex $point 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

@@ -11,4 +11,6 @@ export TNR_SDC = $(SDC_FILE)
 # HB4 on 11,744 scan inputs, where a neighbour's clock to QN (about 25 ps at
 # FF) against an SI hold time under 12 ps leaves about 10 ps without skew.
 export HOLD_SLACK_MARGIN = 5
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 20 ps: the rehearsal lost 31 ps from global routing
+# (-6.5 ps) to the routed, extracted layout (-37.8 ps) on its AXI input paths.
+export SETUP_SLACK_MARGIN = 20

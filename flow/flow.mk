@@ -21,7 +21,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) ICG* DFFHQx4_
   SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_SL
 FLOW_DONT_USE_SYNTH = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
 
-# Thread counts, fixed so that a stage repeats exactly
+# Thread counts, fixed so that a stage repeats exactly. The tree, its
+# repair and routing take eight.
 FLOW_CORES = 4
 FLOW_ROUTE_CORES = 8
 
@@ -36,7 +37,8 @@ FLOW_CONSTRAINTS = $(sort $(wildcard $(FLOW_ROOT)/constraints/*.sdc)) /opt/signo
 FLOW_INPUTS_SYNTH = $(FLOW_RTL) $(FLOW_CONSTRAINTS) flow/config.mk flow/synth_names.tcl
 FLOW_INPUTS_FLOORPLAN = flow/floorplan.mk flow/dont_use.tcl flow/pins.tcl flow/macros.tcl \
   flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
-FLOW_INPUTS_PLACE = flow/place.mk flow/post_global_place.tcl flow/clock_gates.tcl flow/clusters.tcl flow/scan_stitch.tcl flow/post_place.tcl
+FLOW_INPUTS_PLACE = flow/place.mk flow/post_global_place.tcl flow/clock_gates.tcl flow/clusters.tcl flow/scan_stitch.tcl \
+  flow/scan_enable.tcl flow/post_place.tcl
 FLOW_INPUTS_CTS = flow/cts.mk flow/pre_cts.tcl flow/clusters.tcl flow/post_cts.tcl
 FLOW_INPUTS_ROUTE = flow/route.mk flow/pre_grt.tcl
 FLOW_INPUTS_FINAL = flow/layer_rc.tcl
@@ -63,7 +65,7 @@ $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FLOW_FORCE
 	$(call flow_stamp,$< $(FLOW_INPUTS_PLACE),place)
 
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FLOW_FORCE
-	$(call flow_stamp,$< $(FLOW_INPUTS_CTS),cts)
+	$(call flow_stamp,$< $(FLOW_INPUTS_CTS),cts $(FLOW_ROUTE_CORES))
 
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha FLOW_FORCE
 	$(call flow_stamp,$< $(FLOW_INPUTS_ROUTE),grt $(FLOW_ROUTE_CORES))
@@ -89,7 +91,7 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_STAMPS)/place.sha | $(FLOW_RESULTS)/2_floorp
 
 # Clock tree and its timing repair
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.sha | $(FLOW_RESULTS)/3_place.odb
-	cd $(FLOW_ROOT) && $(FLOW_ORFS) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
+	cd $(FLOW_ROOT) && $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-cts
 
 # Global routing and its timing repair
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.sha | $(FLOW_RESULTS)/4_cts.odb

@@ -23,8 +23,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -off
 # A rail repeats every 50/3 um, with the other rail halfway between, so each
 # 16 um bump (VDD at x = 12.5 + 50i, VSS 25 um east) covers an M9 strap of
 # its own rail and none of the other.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.733 -pitch 16.667 -offset 11.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.733 -pitch 16.667 -offset 11.7
+# Start both with VDD: left to itself pdngen put VSS first, under the VDD bumps.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 6.733 -pitch 16.667 -offset 11.7 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.733 -pitch 16.667 -offset 11.7 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

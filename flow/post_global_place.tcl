@@ -1,4 +1,5 @@
-# Clock gate clones and scan chains
+# Clock gate clones, scan chains and scan enable tree
 
 source $::env(PROJECT_ROOT)/flow/clock_gates.tcl
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+source $::env(PROJECT_ROOT)/flow/scan_enable.tcl

@@ -223,26 +223,13 @@ proc clear_of_macros {x y margin} {
 # Drive each group of pins from a new buffer at the group's centroid, and
 # return the new buffers' input pins as points
 proc drive_groups {groups master_name level margin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
   set master [[ord::get_db] findMaster $master_name]
   set inputs {}
   set index 0
   foreach group $groups {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / [llength $group]}]
-    lassign [clear_of_macros $x $y $margin] x y
-    set buffer [odb::dbInst_create $block $master "clk_${level}_$index"]
-    set net [odb::dbNet_create $block "clk_${level}_net$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
+    lassign [clear_of_macros {*}[group_centroid $group] $margin] x y
+    set buffer [drive_group $group $master "clk_${level}_$index" "clk_${level}_net$index" $x $y]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
     lappend inputs [list [$buffer findITerm A] $x $y 2.34]
     incr index
   }

@@ -54,7 +54,8 @@ def feed_points(first_x, straps, die_width, die_height):
 def main():
     die_width = 216.162
     die_height = 216.27
-    vdd_strap = CORE_X + M9_OFFSET + M9_WIDTH / 2
+    # pdngen measures the offset to the first strap's centre line
+    vdd_strap = CORE_X + M9_OFFSET
     vss_strap = vdd_strap + M9_WIDTH + M9_SPACING
     vdd, vdd_pads = feed_points(FIRST_COLUMN, strap_centres(vdd_strap, die_width), die_width, die_height)
     vss, vss_pads = feed_points(FIRST_COLUMN + RAIL_OFFSET, strap_centres(vss_strap, die_width), die_width, die_height)
