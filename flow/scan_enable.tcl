@@ -23,7 +23,7 @@ source $::env(PROJECT_ROOT)/flow/clusters.tcl
 
 # Drive each group from a new buffer at its centroid, and return the new
 # buffers' input pins as points
-proc scan_enable_drive {groups master_name level} {
+proc scan_enable_drive {groups master_name level input_load} {
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "scan_enable: no master $master_name"
@@ -33,7 +33,7 @@ proc scan_enable_drive {groups master_name level} {
   foreach group $groups {
     lassign [group_centroid $group] x y
     set buffer [drive_group $group $master "scan_enable_${level}_$index" "scan_enable_${level}_net$index" $x $y]
-    lappend inputs [list [$buffer findITerm A] $x $y $::scan_enable_buffer_load_ff]
+    lappend inputs [list [$buffer findITerm A] $x $y $input_load]
     incr index
   }
   return $inputs
@@ -103,12 +103,12 @@ if {[llength $points] < 1000} {
 
 # Build the leaves, then the levels up to a single buffer at the port
 set leaves [split_points $points $scan_enable_leaf_pins $scan_enable_leaf_span_um $scan_enable_leaf_load_ff]
-set inputs [scan_enable_drive $leaves BUFx4f_ASAP7_75t_L leaf]
+set inputs [scan_enable_drive $leaves BUFx4f_ASAP7_75t_L leaf $scan_enable_buffer_load_ff]
 puts "scan_enable: [llength $leaves] leaf buffers for [llength $points] SE pins"
 set level 2
 while {[llength $inputs] > 1} {
   set groups [split_points $inputs $scan_enable_level_fanout 1000.0 $scan_enable_level_load_ff]
-  set inputs [scan_enable_drive $groups BUFx12f_ASAP7_75t_L level$level]
+  set inputs [scan_enable_drive $groups BUFx12f_ASAP7_75t_L level$level $scan_enable_buffer_load_ff]
   puts "scan_enable: [llength $groups] level $level buffers"
   incr level
 }
