@@ -7,52 +7,239 @@ the SoC top, between the warp unit on its west side, the compositor on its
 east side and the NoC router beyond its north edge. The function is specified
 in :doc:`spec` and the ports and registers in :doc:`interface`.
 
+Outline and pins
+----------------
+
+The outline is fixed. The core starts 1.08 um inside the die on every side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - outline
+     - size (um)
+     - lower-left corner on the die (um)
+   * - die
+     - 216.162 x 216.27
+     - (0, 0)
+   * - core
+     - 214.00 x 214.11
+     - (1.08, 1.08)
+
+Every signal pin sits on the die edge. The ports of a row are spread evenly
+over its span in the order listed, from south to north on the west and east
+edges and from west to east on the north and south edges, each bus in bit
+order. Spans are measured from the core's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 8 8 20
+
+   * - edge
+     - ports, in order
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - ``cam_data``, ``cam_valid``, ``cam_ready``, ``crd_valid``,
+       ``crd_ready``, ``crd_data``
+     - 204
+     - M4
+     - y 176.6 to 213.4
+   * - east
+     - ``pix_data``, ``pix_valid``, ``pix_ready``
+     - 74
+     - M4
+     - y 0.6 to 7.8
+   * - north
+     - ``axr_*`` in name order
+     - 188
+     - M5
+     - x 2.0 to 105.0
+   * - north
+     - ``axw_*`` in name order
+     - 190
+     - M5
+     - x 109.0 to 212.0
+   * - south
+     - ``clk_core``, ``rst_core_n``, ``clk_apb``, ``rst_apb_n``,
+       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - 120
+     - M5
+     - x 1.0 to 82.0
+
+The camera and coordinate pins sit above the west bank column and the
+pixel-out pins below the east one, because no M4 pin route may cross a luma
+bank. The south pins stay west of the chroma macros on that edge.
+
+The block uses every layer from M1 to M9. Its signals and clocks route on
+M1 to M7, and its grid has rails on M1 and M2 and straps on M5 to M9. The
+LEF abstract obstructs M1 to M7 over the whole outline, so you route nothing
+on those layers over the block and place nothing inside it. M8 and M9 over
+the block carry the chip's grid and nothing else. The abstract leaves M8
+unobstructed, because your grid continues the block's own M8 straps, so put
+a routing blockage for signals on M8 and M9 over the outline yourself.
+
+Chip grid over the block
+------------------------
+
+The block's grid ends in M8 and M9 straps at the chip's pitch, and its
+supply pins are the M9 straps. Your grid continues them across the block at
+the same widths and positions. Both layers start with VDD, and a VSS strap
+lies halfway between two VDD straps. Offsets are to the first strap's centre
+line, measured from the core's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 16 16 32
+
+   * - layer
+     - direction
+     - width (um)
+     - spacing (um)
+     - pitch of one rail (um)
+     - first VDD strap
+   * - M8
+     - horizontal
+     - 1.6
+     - 6.733
+     - 16.667
+     - 11.7 above the core's south edge (y = 12.78 on the die)
+   * - M9
+     - vertical
+     - 1.6
+     - 6.733
+     - 16.667
+     - 11.7 east of the core's west edge (x = 12.78 on the die)
+
+The block's drop analysis assumes the chip's bumps over the block as 16 um
+pads at a 50 um pitch on each rail. VDD pads are centred at (12.5 + 50i,
+25 + 50j) um on the die and each VSS pad 25 um east of a VDD pad, which
+gives 20 VDD pads and 16 VSS pads. Each pad feeds the M9 strap of its own
+rail nearest its centre, along the pad's whole 16 um. ``scripts/bumps.py``
+writes these feed points into ``signoff/tnr.bumps.toml``. If your bumps sit
+elsewhere, the drop must be analysed again with feed points of their own.
+
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 60
+   :widths: 18 22 18 42
 
    * - clock
+     - pin
      - period
      - notes
    * - ``clk_core``
+     - south edge, first pin from the west
      - 909 ps (1.1 GHz)
-     - Enters at the south-west corner, beside the clock generator. Insertion
-       delay at most 350 ps, skew at most 80 ps, and the port registers within
-       45 ps of the mean arrival.
+     - Enters at the south-west corner, beside the clock generator.
    * - ``clk_apb``
+     - south edge, third pin, after ``rst_core_n``
      - 10 ns (100 MHz)
-     - Asynchronous to ``clk_core``. Pin on the south edge beside
-       ``clk_core``.
+     - Asynchronous to ``clk_core``.
    * - both, shift mode
+     -
      - 10 ns
      - Scan shift at 100 MHz under the same clock names.
 
-The camera, coordinate and pixel-out port registers meet the warp unit and
-the compositor synchronously. Balance the SoC's clock to those units against
-the block's insertion delay, which the Liberty view carries. The block's
-constraints assume that each neighbour uses at most this much of the cycle
-outside the block, in and out, counted from the mean clock arrival at the
-port registers:
+The ``clk_core`` tree is held to 350 ps of insertion delay at the latest flop
+at SS with the 5% late derate, and to 80 ps of skew at the port registers,
+which must lie within 45 ps of their mean arrival at every corner. The
+Liberty views carry the earliest and the latest arrival at each corner.
+
+The figures below come from the third pass's clock tree (variant ``base``,
+RTL 1f35db6), measured by ``make check-clock`` with parasitics estimated from
+placement (``runs/full_third.rst``). They are estimates, and the figures
+extracted from a routed layout will replace them. The latest flop is over
+its limit, which stays open. The trunk was estimated with M5's
+resistance while it is routed wide on M6 and M7, so extraction should read
+lower.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - corner
+     - latest flop (ps)
+     - mean (ps)
+     - earliest flop (ps)
+     - skew at the 687 port registers (ps)
+   * - SS
+     - 376.7
+     - 330.7
+     - 262.3
+     - 52.3
+   * - TT
+     - not measured
+     - not measured
+     - not measured
+     - 47.0
+   * - FF
+     - not measured
+     - not measured
+     - not measured
+     - 44.3
+
+The camera, coordinate and pixel-out port registers meet the warp unit and
+the compositor synchronously. Balance the SoC's clock to those units so that
+their registers see the edge when the block's port registers do. Every
+budget below counts from the mean arrival of the port's clock at the block's
+own registers on the port paths, taken from the built tree at each corner,
+and not from the clock pin. The block's constraints assume that each
+neighbour uses at most this much of the cycle outside the block, in and out.
+The minimum delay outside is 0 in and out, so the block meets hold at its
+ports without counting on any delay outside it. The hand-off SDC names the
+reference register of every budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 14 20
 
    * - interface
+     - ports
+     - clock
      - outside the block
    * - camera and coordinates (warp unit abuts)
+     - ``cam_*``, ``crd_*``
+     - ``clk_core``
      - 360 ps
    * - pixel out (compositor)
+     - ``pix_*``
+     - ``clk_core``
      - 410 ps
    * - AXI read and write (NoC router across the die)
+     - ``axr_*``, ``axw_*``
+     - ``clk_core``
+     - 500 ps
+   * - interrupt
+     - ``irq``
+     - ``clk_core``
      - 500 ps
    * - APB
+     - ``apb_*``
+     - ``clk_apb``
      - 5 ns
+   * - scan and test pins in function
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk_core``
+     - 272.7 ps (30% of the period)
+   * - chain 15 in function
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``clk_apb``
+     - 3 ns (30% of the period)
+   * - scan and test pins in shift
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - both
+     - 3 ns
 
-The constraints take a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every
-port.
+In the shift mode the data ports keep their functional budgets. The raw
+resets have no budget. Each is bounded to 909 ps from its pin to its
+synchronizer, whatever the clock latency. The constraints take a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every port.
 
 Resets and their sequencing
 ---------------------------
@@ -65,27 +252,33 @@ clock running, and you must hold each low for at least 40 ns (four
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 40 46
 
    * - event
+     - what the block does
      - what you do
    * - power-up
+     - Keeps each domain in reset while its pin is low.
      - Start both clocks with both resets low, hold them for 40 ns, and
        release them in any order. Wait four ``clk_apb`` cycles after the
        later release before the first APB access.
-   * - core reset
-     - Assert ``rst_core_n`` together with the reset of the AXI peers (the
-       NoC ports of both AXI interfaces), because the block drops every
-       outstanding transaction. The camera source, warp unit and compositor
-       are not reset by it. After the reset and before the next START,
-       restart them at a frame boundary, because the block finds frame
-       boundaries only by counting beats. The compositor must discard the
-       partial frame. Then reprogram the registers and tables, which the
-       reset cleared.
-   * - APB reset
-     - Assert ``rst_apb_n`` alone at any time. A running frame goes on. An
-       access in flight may or may not take effect, never partly, and a held
-       access completes with PSLVERR after the reset.
+   * - ``rst_core_n`` alone
+     - Flushes the pipeline, empties the window, drops every outstanding AXI
+       transaction and clears every register and table. Every core-side
+       ready and valid stays low until the reset has ended, and ``irq``
+       falls. The APB side keeps running.
+     - Assert it together with the reset of the AXI peers (the NoC ports of
+       both AXI interfaces). The camera source, warp unit and compositor are
+       not reset by it. After the reset and before the next START, restart
+       them at a frame boundary, because the block finds frame boundaries
+       only by counting beats. The compositor must discard the partial
+       frame. Then reprogram the registers and tables.
+   * - ``rst_apb_n`` alone
+     - Resets only the APB slave. A running frame goes on, and the core, its
+       registers and tables keep their state.
+     - Assert it at any time. An access in flight may or may not take
+       effect, never partly, and a held access completes with PSLVERR
+       after the reset.
 
 While the core is in reset, and for a few ``clk_apb`` cycles after
 ``rst_core_n`` rises, APB accesses complete with PSLVERR. Software should
@@ -100,10 +293,7 @@ edge, so ``cam_ready`` always equals ``crd_ready``. The pixel-out stream (72
 bits) leaves on the east edge, in input order. The warp unit must send quads
 in the block's order, in stripes of 64 columns from top to bottom and in
 raster order inside a stripe, exactly (W/2) x (H/2) beats a frame after each
-START. The compositor sees a pixel 14 cycles after its coordinate when no
-bank conflict holds it, within the specification's bound of 18 cycles, and
-each cycle of a conflict adds one. The block's target is at least 1.5 pixels a
-cycle sustained, measured on the testbench's head-motion workload.
+START.
 
 AXI interfaces
 --------------
@@ -112,9 +302,9 @@ Both AXI4 ports use one ID (0) and 4-beat INCR bursts of 64 bytes at
 64-byte aligned addresses, so no burst crosses a 4 KB boundary. The block has
 no ID, WSTRB, CACHE, PROT, QOS or LOCK ports, so the NoC port supplies its
 defaults, with all write strobes 1. The read port keeps up to 64 bursts
-outstanding and tolerates 300 ns (330 cycles) of read latency at 1.5 pixels a
-cycle. A NoC port that accepts fewer outstanding reads lowers that tolerance
-in proportion.
+outstanding, which sets the read latency it tolerates (see `Latency and
+throughput`_). A NoC port that accepts fewer outstanding reads lowers that
+tolerance in proportion.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +326,37 @@ MiB luma, 6.25 MiB chroma), so the two cameras take 75 MiB. Bases and the
 pitch must be multiples of 64 bytes, and the four planes of a frame must not
 overlap.
 
+Latency and throughput
+----------------------
+
+Both bench figures were measured by the testbench's runs under sign-off's
+``bench`` check on commit 6dbe710.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 24 16 20
+
+   * - figure
+     - limit
+     - measured
+     - run or source
+   * - latency from the coordinate handshake to pixel out, without bank
+       conflicts
+     - at most 18 cycles
+     - 14 cycles
+     - ``+test=latency``
+   * - sustained throughput on the head-motion workload
+     - at least 1.5 pixels a cycle
+     - 2.386 pixels a cycle
+     - ``+test=workload``
+   * - AXI read latency that the fill tolerates
+     - 300 ns (330 cycles) at 1.5 pixels a cycle
+     - not measured
+     - :doc:`spec`
+
+Each cycle that a bank conflict holds a beat adds one cycle to its latency.
+The 1.5 pixels a cycle carry two 2560 x 2560 cameras at 120 Hz.
+
 Configuration and interrupt
 ---------------------------
 
@@ -143,6 +364,184 @@ The APB3 port (12-bit address, 32-bit data) and ``irq`` are on the south
 edge. ``irq`` is a level, high while an enabled STATUS bit is set, and is
 synchronous to ``clk_core``. Synchronize it in the interrupt controller's
 clock domain if that differs.
+
+Scan
+----
+
+The block has full scan with 16 chains. Only the two stages of each reset
+synchronizer, four flops in all, are on no chain. The lengths below are
+those of the third pass (``runs/full_third.rst``), and ``make scan-shift``
+measures them on each final netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - clock
+     - flops each
+     - ends
+   * - 0 to 14
+     - ``clk_core``
+     - 975 or 976
+     - start and end on an ungated flop near the scan pins
+   * - 15
+     - ``clk_apb``
+     - 84
+     - every ``clk_apb`` scan flop
+
+The flow stitches the chains after global placement and again after the
+clock tree (``flow/scan_stitch.tcl``). The 30 ungated ``clk_core`` flops
+nearest the scan pins become the ends of chains 0 to 14, because
+``scan_in`` and ``scan_out`` are budgeted ports whose registers must lie in
+the port registers' window. The other ``clk_core`` flops are ordered
+along a Hilbert curve over 10 um tiles. Inside a tile the gated flops come
+first and the ungated ones last, each grouped by clock leaf, so that a link
+between leaves launches from the later clock into the earlier one wherever
+it can and needs no hold repair. The order is then cut into 15 chains that
+differ by one flop at most. Chain 15 runs through the ``clk_apb`` flops in a
+serpentine. No chain ends on a flop that samples the other clock domain.
+Every ``scan_out`` is driven by a buffer of its own beside its pin.
+
+``scan_en`` reaches every scan flop's scan enable and every clock gate's test
+enable through a buffer tree that ``flow/scan_enable.tcl`` builds from the
+placed pins, with a leaf buffer for each group of up to 32 pins within 30 um
+and levels of fanout 8 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - pin
+     - during test
+   * - ``test_mode``
+     - 1 in the scan modes, 0 in function. At 1 the reset pins act on the
+       flops directly and the reset synchronizers are bypassed.
+   * - ``scan_en``
+     - 1 to shift, 0 to capture. It is also every clock gate's test enable,
+       so every gated flop shifts.
+   * - ``rst_core_n``, ``rst_apb_n``
+     - low for three pulses of each clock before the first shift, which
+       loads both synchronizer stages, then high for the whole shift
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - chain i's input and output, sampled against the chain's clock
+
+To shift, you put each bit on ``scan_in[i]`` and pulse the chain's clock. A
+bit shows on ``scan_out[i]`` as many cycles later as the chain has flops.
+Every ASAP7 scan flop drives only its inverted output, so a chain with an odd
+number of flops inverts. Shift chains 0 to 14 with ``clk_core`` and chain 15
+with ``clk_apb``. Each set holds still while the other clock runs. ``make
+scan-shift`` simulates this on the final netlist and measures each chain's
+length, polarity and clock.
+
+Power and drop
+--------------
+
+Sign-off judges power and static drop at TT (0.70 V) with the activity of the
+testbench's head-motion workload. The only workload power measured so far is
+sign-off's power check on the rehearsal's routed layout (variant ``clk1``,
+frozen RTL 822cc1f), in function mode. The specification counts the SRAM
+macros at 3 mW and 5 mW each, and sign-off's limits file gives sign-off the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 22 28
+
+   * - item
+     - figure
+     - source
+   * - whole block on the workload, TT
+     - 85.2 mW
+     - sign-off's power check, rehearsal ``clk1``
+   * - each of the eight ``fakeram_256x64``
+     - 3 mW
+     - :doc:`spec`
+   * - each of the two ``fakeram_256x128``
+     - 5 mW
+     - :doc:`spec`
+   * - the ten macros together
+     - 34 mW
+     - :doc:`spec`
+   * - static drop limit on each rail
+     - 3%, 21 mV at 0.70 V
+     - :doc:`spec`
+   * - static drop per rail on the current grid
+     - not judged yet
+     - sign-off's ``ir`` check
+
+Until sign-off's ``ir`` check runs on the current grid, which starts M8 and
+M9 with VDD, the only drop figure is the flow's own report on the rehearsal.
+With its own feed points and activity at 134 mW it read 19.7 mV (3.12%) on
+VDD and 17.3 mV (2.74%) on VSS (``runs/full_third.rst``). That is an
+estimate, and sign-off's figure with the bump feed above is the one that
+counts. The block's drop check uses the whole limit from the M9 straps down,
+so the SoC's own drop to the bumps belongs to the SoC's budget.
+
+Sign-off status
+---------------
+
+The block is **not signed off**. No routed layout of the current flow exists
+yet. Part of sign-off ran on the rehearsal's routed layout (variant ``clk1``,
+frozen RTL 822cc1f, ``runs/full_third.rst``), which predates the buffered
+``scan_out`` ports, the scripted ``scan_en`` tree, the spaced luma banks and
+the grid that starts with VDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - check
+     - state
+     - run
+   * - placement, grid, macros, parasitics, corners
+     - passed
+     - rehearsal ``clk1``
+   * - lvs
+     - passed, with the layout's metal traced to the cells' pins, since the
+       kit has no LVS deck
+     - rehearsal ``clk1``
+   * - electrical
+     - failed on 24 slews over 0.32 ns and 16 ``scan_out`` ports without a
+       buffer. The flow has since buffered every ``scan_out`` and repairs
+       slew with a 20% margin.
+     - rehearsal ``clk1``
+   * - slack
+     - failed on 7 setup paths from ``axr_rvalid``, by 35.7 ps at worst at
+       SS. Hold met at every corner.
+     - rehearsal ``clk1``
+   * - drc
+     - failed on one V1 spacing error in the fifth of the die that the deck
+       judged
+     - rehearsal ``clk1``
+   * - clocks
+     - failed, with the port registers spread 58 ps about their mean, over
+       their window
+     - rehearsal ``clk1``
+   * - routing
+     - failed on six M4 spacing errors where the luma banks abut. The
+       floorplan now stands the banks two M4 tracks apart.
+     - rehearsal ``clk1``
+   * - power
+     - passed on the workload at TT
+     - rehearsal ``clk1``
+   * - ir
+     - not judged. On the rehearsal's grid, which started M8 and M9 with VSS
+       under the VDD bumps, the check found its feed points on no wire of
+       their rail. The current grid has not been run.
+     - rehearsal ``clk1``
+   * - design, bench, coverage, mutants
+     - passed, with 30 of 30 mutants caught and 19 of 20 in control logic
+     - RTL of commit 6dbe710 (``README.rst``)
+   * - rtl
+     - all 14,779 registers of the synthesized netlist proved
+     - synthesis of RTL 1f35db6 (``runs/rtl_proof.rst``)
+   * - antenna
+     - not applicable, the kit has no antenna rules
+     - rehearsal ``clk1``
+
+The other checks, and a full sign-off run in both modes, have not been run
+on a routed layout.
 
 Hand-off views
 --------------
@@ -234,85 +633,3 @@ views. You choose the inputs with these make variables.
 ``make handoff-lef``, ``handoff-liberty``, ``handoff-netlist``,
 ``handoff-spef``, ``handoff-sdc`` and ``handoff-gds`` build and read back one
 view and what it needs.
-
-Power feed
-----------
-
-The block's grid has the kit's M1 and M2 rails and straps on M5, M6 and M7.
-M8 and M9 carry the chip's grid over the block, and the block's supply pins
-are on M9. The chip's bumps over the block feed both rails, 16 um pads at a
-50 um pitch for each rail with VSS offset 25 um from VDD, and each pad feeds
-along the M9 straps under its whole width. The block's static drop check uses
-the whole 3% limit from those straps down, so the SoC's own drop to the bumps
-belongs to the SoC's budget. The macros are counted at 3 mW for each
-``fakeram_256x64`` and 5 mW for each ``fakeram_256x128``, 34 mW in all. The
-block's total power is measured by sign-off on the routed netlist with the
-workload's activity.
-
-Pins
-----
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 55 20
-
-   * - edge
-     - ports
-     - layer
-   * - west
-     - ``cam_*``, ``crd_*``
-     - M4
-   * - east
-     - ``pix_*``
-     - M4
-   * - north, west half
-     - ``axr_*``
-     - M5
-   * - north, east half
-     - ``axw_*``
-     - M5
-   * - south
-     - ``clk_core`` at the south-west corner, then ``clk_apb``, the resets,
-       ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``apb_*`` and
-       ``irq``
-     - M5
-
-Signals use M1 to M7 only. Nothing of the block's signal routing reaches M8 or
-M9.
-
-Test
-----
-
-The block has full scan with 16 chains, chains 0 to 14 on ``clk_core`` and
-chain 15 on ``clk_apb``. The flow stitches them after global placement: the
-``clk_core`` flops are cut into a grid of 3 by 5 groups of equal size, each
-ordered in a serpentine, and chain 15 takes every ``clk_apb`` flop. Chains 0
-to 14 differ in length by one flop at most. No chain ends on a flop that
-samples the other clock domain. The four reset synchronizer flops are on no
-chain. ``runs/`` gives the chain lengths of each layout.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - pin
-     - during test
-   * - ``test_mode``
-     - 1 in the scan modes, 0 in function. At 1 the reset pins act on the
-       flops directly and the reset synchronizers are bypassed.
-   * - ``scan_en``
-     - 1 to shift, 0 to capture. It is also every clock gate's test enable,
-       so every gated flop shifts.
-   * - ``rst_core_n``, ``rst_apb_n``
-     - low for three pulses of each clock before the first shift, which
-       loads both synchronizer stages, then high for the whole shift
-   * - ``scan_in[i]``, ``scan_out[i]``
-     - chain i's input and output, sampled against the chain's clock
-
-To shift, you put each bit on ``scan_in[i]`` and pulse the chain's clock; a
-bit shows on ``scan_out[i]`` as many cycles later as the chain has flops.
-Every ASAP7 scan flop drives only its inverted output, so a chain with an odd
-number of flops inverts. Shift chains 0 to 14 with ``clk_core`` and chain 15
-with ``clk_apb``; each set holds still while the other clock runs. ``make
-scan-shift`` simulates this on the final netlist and measures each chain's
-length, polarity and clock.

@@ -1044,9 +1044,9 @@ carry the block's current within the limit.
      - 12 mW, 17 mA
    * - logic power
      - from the workload on the first placed netlist
-   * - bumps on each rail over the core
-     - 16
-   * - current a bump at 134 mW (34 mW of macros and 100 mW of logic)
+   * - bumps over the 216 x 216 um die
+     - 20 VDD (the fifth column stands across the east edge) and 16 VSS
+   * - current a VSS bump at 134 mW (34 mW of macros and 100 mW of logic)
      - 12 mA
 
 With 60 to 100 mW of logic the drop comes near the 3% limit, so the strap

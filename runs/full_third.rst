@@ -426,3 +426,47 @@ the six M4 spacing errors that the router left where the luma banks abut
 (5 of 6 items, 2,546 s). ``power``, ``ir``, the logic checks and ``gatesim``
 were not run on this layout.
 
+
+Power and drop on the rehearsal
+-------------------------------
+
+Sign-off's ``power`` and ``ir`` checks were run on the rehearsal's final
+database afterwards::
+
+   signoff run signoff/tnr.toml -D variant=clk1 -j 4 --only power,ir
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 672 s
+   ERROR ir           0 of 2 items passed, 846 s
+           error drop/VSS: power.sources: ['M9', 38.58, 17.0] lies on no wire of VSS
+           error drop/VDD: power.sources: ['M9', 13.58, 17.0] lies on no wire of VDD
+   figures: power_mw=85.197
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - group, workload at TT (17.18 us, 100% of 355,208 pins annotated)
+     - mW
+   * - macros
+     - 64.9
+   * - clock
+     - 10.0
+   * - sequential
+     - 5.5
+   * - combinational
+     - 4.8
+   * - total (leakage 1.4)
+     - 85.2
+
+The macro group holds the Liberty views' own figures plus the
+specification's 3 mW and 5 mW a macro (34 mW), which sign-off adds to each
+instance, so the macros count about 31 mW more than the specification's
+figures. The logic takes 20.3 mW.
+
+The drop was not judged. pdngen had started M8 and M9 with VSS, so the VSS
+strap lay under each VDD bump and the feed points, which
+``scripts/bumps.py`` put on the strap it assumed, lay on no wire of their
+rail. ``flow/pdn.tcl`` now starts both layers with VDD, and ``bumps.py``
+puts the points on the straps' centre lines (commit 94d9272).
