@@ -5,6 +5,9 @@ FLOW_VARIANT ?= base
 FLOW_WORK = $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tnr/$(FLOW_VARIANT)
 FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+FLOW_ECO_VARIANT = $(FLOW_VARIANT)_eco
+FLOW_ECO_RESULTS = $(FLOW_WORK)/results/asap7/tnr/$(FLOW_ECO_VARIANT)
+FLOW_ECO_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_ECO_VARIANT)
 FLOW_RTL ?= rtl/tnr_pkg.sv $(filter-out rtl/tnr_pkg.sv,$(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/rtl/*_pkg.sv)))) \
   $(filter-out %_pkg.sv,$(patsubst $(FLOW_ROOT)/%,%,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))))
 
@@ -42,6 +45,7 @@ FLOW_INPUTS_PLACE = flow/place.mk flow/post_global_place.tcl flow/clock_gates.tc
 FLOW_INPUTS_CTS = flow/cts.mk flow/pre_cts.tcl flow/clusters.tcl flow/post_cts.tcl
 FLOW_INPUTS_ROUTE = flow/route.mk flow/pre_grt.tcl
 FLOW_INPUTS_FINAL = flow/layer_rc.tcl
+FLOW_INPUTS_ECO = flow/eco.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
 # reruns on a change of content and never on a date alone.
@@ -52,7 +56,7 @@ define flow_stamp
 endef
 
 .PHONY: flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-gds
-.PHONY: flow-views flow-check flow-early FLOW_FORCE
+.PHONY: flow-views flow-check flow-early flow-eco FLOW_FORCE
 
 $(FLOW_STAMPS)/synth.sha: FLOW_FORCE
 	@test -n "$(FLOW_XP_CELLS)" || { echo "flow: found no xp cells in the kit's Liberty"; exit 1; }
@@ -75,6 +79,9 @@ $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha FLOW_FORCE
 
 $(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FLOW_FORCE
 	$(call flow_stamp,$< $(FLOW_INPUTS_FINAL),final)
+
+$(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha FLOW_FORCE
+	$(call flow_stamp,$< $(FLOW_INPUTS_ECO),eco $(FLOW_CORES) $(FLOW_ROUTE_CORES))
 
 # Synthesis at the slow corner
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
@@ -110,6 +117,25 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-gds
 
+# Timing ECO on the final layout, as a variant of its own that the flow's
+# final report and stream then finish. The ECO stands in for the fill step
+# (6_1_fill.odb). It never remakes the variant's 6_final.odb: on a layout
+# older than its stamps, that would start the flow again from synthesis.
+# ECO_STOP_BEFORE_DRT=1 ends it ahead of detailed routing, and the stage
+# then fails, since no layout was written.
+$(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_STAMPS)/eco.sha
+	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
+	  { echo "flow: no final layout in $(FLOW_RESULTS); run make flow-final first"; exit 1; }
+	rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/6_1_fill.sdc
+	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(FLOW_ROUTE_CORES) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	@test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb -a -s $(FLOW_ECO_RESULTS)/6_1_fill.sdc || \
+	  { echo "flow: the ECO wrote no 6_1_fill.odb and .sdc in $(FLOW_ECO_RESULTS)"; exit 1; }
+	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
+	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_ROUTE_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
+
 # Hand-off abstract and timing views, one corner a session, so that the fast
 # view never takes the slow corner's delays
 $(FLOW_RESULTS)/tnr.lef: $(FLOW_RESULTS)/6_final.odb
@@ -126,6 +152,7 @@ flow-route: $(FLOW_RESULTS)/5_route.odb
 flow-final: $(FLOW_RESULTS)/6_final.odb
 flow-gds: $(FLOW_RESULTS)/6_final.gds
 flow-views: $(FLOW_RESULTS)/tnr.lef $(FLOW_RESULTS)/6_final.gds
+flow-eco: $(FLOW_ECO_RESULTS)/6_final.gds
 
 # Hold the placed design to the floorplan
 flow-check: $(FLOW_RESULTS)/3_place.odb

@@ -1,0 +1,298 @@
+# Timing ECO on the routed layout
+
+set block_start [clock seconds]
+set step_start $block_start
+
+# Print a step's wall time and the session's peak memory so far
+proc progress {step} {
+  global step_start block_start
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak
+  close $status
+  set now [clock seconds]
+  puts [format "eco: %s done in %d s (%d s in all), peak memory %.2f GB" \
+    $step [expr {$now - $step_start}] [expr {$now - $block_start}] [expr {$peak / 1048576.0}]]
+  set step_start $now
+}
+
+# Print and return worst setup at slow, worst hold at fast and the limit
+# violations of both corners
+proc figures {label} {
+  set setup [sta::worst_slack -corner slow -max]
+  set hold [sta::worst_slack -corner fast -min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco: %s: setup %.1f ps at slow, hold %.1f ps at fast, %d slew and %d capacitance violations" \
+    $label $setup $hold $slews $caps]
+  return [list $setup $hold $slews $caps]
+}
+
+# Extract with the platform's rules and annotate both corners
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Map each cell to its master, origin and orientation
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Map each signal net to its sorted pins
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Destroy a net's detailed wiring, keeping its guides
+proc clear_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Read the routed layout with both corners
+set source $::env(ECO_SOURCE)
+puts "eco: reading $source/6_final.odb"
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $source/6_final.odb
+read_sdc $source/6_final.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+progress "reading"
+
+# Extract as the final report does
+define_process_corner -ext_model_index 0 X
+extract $::env(OBJECTS_DIR)/6_0_eco_before.spef
+progress "extraction before"
+
+# Report before
+set before [figures before]
+report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
+report_checks -path_delay min -corner fast -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3
+progress "reports before"
+
+# Remove the fill and note every cell and net
+remove_fillers
+set places_before [cell_places]
+set pins_before [net_pins]
+progress "filler removal and snapshot"
+
+# Route changes globally on the flow's layers and adjustments
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+progress "incremental global routing start"
+
+# Repair slew and capacitance, then setup and hold, to the flow's margins.
+# Repair reads the extracted parasitics, and the nets that it makes have
+# none (EST-0027), so its own slack is optimistic until the routed layout
+# is extracted again.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+progress "design repair"
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+progress "setup repair"
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+progress "hold repair"
+
+# Lock every cell that kept its master, so that only new and resized
+# cells move in legalization. Only those get the flow's padding: tens of
+# thousands of the routed cells no longer keep it, and DPL-0033 then stops
+# legalization.
+set locked {}
+set moving {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[dict exists $places_before $name]
+      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend moving $inst
+  }
+}
+puts "eco: [llength $locked] cells locked, [llength $moving] to legalize"
+set padding $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+foreach inst $moving {
+  dpl::set_padding_inst $inst $padding $padding
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+progress "legalization"
+
+# Count the changed cells
+set places_after [cell_places]
+set added 0
+set resized 0
+set moved 0
+set changed [dict create]
+dict for {name place} $places_after {
+  if {![dict exists $places_before $name]} {
+    incr added
+    dict set changed $name 1
+  } elseif {[lindex $place 0] ne [lindex [dict get $places_before $name] 0]} {
+    incr resized
+    dict set changed $name 1
+  } elseif {$place ne [dict get $places_before $name]} {
+    incr moved
+    dict set changed $name 1
+  }
+}
+set removed 0
+dict for {name place} $places_before {
+  if {![dict exists $places_after $name]} {
+    incr removed
+  }
+}
+puts "eco: $added cells added, $resized resized, $removed removed, $moved moved unresized"
+
+# Clear the wiring of each net whose pins changed or moved
+set cleared 0
+dict for {name pins} [net_pins] {
+  set net [$block findNet $name]
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    incr cleared [clear_wire $net]
+  }
+}
+puts "eco: wiring of $cleared nets cleared"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
+progress "incremental global routing"
+
+# Stop ahead of detailed routing when asked. The figures then hold extracted
+# parasitics on unchanged nets and none on new ones.
+if {[info exists ::env(ECO_STOP_BEFORE_DRT)] && $::env(ECO_STOP_BEFORE_DRT)} {
+  set after [figures "after repair, unrouted"]
+  report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
+  report_check_types -max_slew -max_capacitance -violators -digits 3
+  puts "eco: stopped ahead of detailed routing (ECO_STOP_BEFORE_DRT)"
+  exit
+}
+
+# Take the flow's router arguments, but end at the 10th pass. In the
+# rehearsal's routing, every pass after the 6th worked only on the six
+# spacing markers where the luma macros abut.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set flow_args $::env(DETAILED_ROUTE_ARGS)
+set end_index [lsearch -exact $flow_args -droute_end_iter]
+if {$end_index >= 0} {
+  set flow_args [lreplace $flow_args $end_index [expr {$end_index + 1}]]
+}
+lappend route_args {*}$flow_args -droute_end_iter 10
+set_thread_count $::env(ECO_ROUTE_THREADS)
+
+# Route in detail. The router can stop on a pin without access (DRT-1231)
+# on a net that the ECO left alone: clear that net's wiring too and route
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+    error "eco: detailed routing failed ($message) on attempt $attempt"
+  }
+  set cleared 0
+  foreach {line pin} $pins {
+    if {[string match PIN/* $pin]} {
+      set net [[$block findBTerm [string range $pin 4 end]] getNet]
+    } else {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    }
+    incr cleared [clear_wire $net]
+  }
+  puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, wiring of $cleared more nets cleared"
+}
+unset route_log
+progress "detailed routing"
+
+# Repair antennas as the route stage does
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: unrouted nets remain"
+}
+set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set drc_count [regexp -all {violation type:} [read $drc_file]]
+close $drc_file
+puts "eco: $drc_count routing violations left"
+progress "antenna repair"
+
+# Fill, connect the new cells' supplies and write the layout
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+progress "fill and writing"
+
+# Extract the routed layout again
+extract $::env(OBJECTS_DIR)/6_0_eco_after.spef
+progress "extraction after"
+
+# Report after
+set after [figures after]
+report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
+report_checks -path_delay min -corner fast -digits 1
+report_check_types -max_slew -max_capacitance -violators -digits 3
+puts "eco: figure                  before     after"
+foreach label {"setup at slow (ps)" "hold at fast (ps)"} old [lrange $before 0 1] new [lrange $after 0 1] {
+  puts [format "eco: %-20s %9.1f %9.1f" $label $old $new]
+}
+foreach label {"slew violations" "cap violations"} old [lrange $before 2 3] new [lrange $after 2 3] {
+  puts [format "eco: %-20s %9d %9d" $label $old $new]
+}
+puts "eco: cells added $added, resized $resized, removed $removed; routing violations $drc_count"
+progress "reports after"
