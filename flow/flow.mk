@@ -42,7 +42,7 @@ FLOW_INPUTS_FLOORPLAN = flow/floorplan.mk flow/dont_use.tcl flow/pins.tcl flow/m
   flow/scan_swap.tcl flow/pdn.tcl flow/check_supply.tcl
 FLOW_INPUTS_PLACE = flow/place.mk flow/post_global_place.tcl flow/clock_gates.tcl flow/clusters.tcl flow/scan_stitch.tcl \
   flow/scan_enable.tcl flow/post_place.tcl
-FLOW_INPUTS_CTS = flow/cts.mk flow/pre_cts.tcl flow/clusters.tcl flow/post_cts.tcl
+FLOW_INPUTS_CTS = flow/cts.mk flow/pre_cts.tcl flow/clusters.tcl flow/post_cts.tcl flow/scan_stitch.tcl
 FLOW_INPUTS_ROUTE = flow/route.mk flow/pre_grt.tcl
 FLOW_INPUTS_FINAL = flow/layer_rc.tcl
 FLOW_INPUTS_ECO = flow/eco.tcl

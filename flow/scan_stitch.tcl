@@ -243,7 +243,8 @@ proc ::scan_stitch::output_net {inst chain position} {
   return $net
 }
 
-# Remove a tie cell whose output net no longer feeds anything
+# Remove a tie cell or a repair buffer whose output net no longer feeds
+# anything, and then the buffers ahead of it that this leaves idle
 proc ::scan_stitch::remove_if_dangling {net} {
   if {[llength [$net getBTerms]]} {
     return
@@ -260,17 +261,25 @@ proc ::scan_stitch::remove_if_dangling {net} {
   if {$loads} {
     return
   }
+  set inputs {}
   foreach inst $ties {
     if {[regexp {^SDF} [master_of $inst]]} {
       return
     }
-    if {![regexp {^TIE} [master_of $inst]]} {
+    if {[regexp {^(BUF|HB)} [master_of $inst]]} {
+      lappend inputs [[$inst findITerm A] getNet]
+    } elseif {![regexp {^TIE} [master_of $inst]]} {
       fail "[$inst getName] ([master_of $inst]) would be left driving nothing"
     }
     puts "scan_stitch: removes [$inst getName] ([master_of $inst])"
     odb::dbInst_destroy $inst
   }
   odb::dbNet_destroy $net
+  foreach input $inputs {
+    if {$input ne "NULL"} {
+      remove_if_dangling $input
+    }
+  }
 }
 
 # Drive scan_out from the last flop through a port buffer, making one where
