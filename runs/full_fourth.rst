@@ -1,0 +1,165 @@
+Fourth full pass: the rehearsal's fixes, spread placement
+==========================================================
+
+This pass carries every fix that the rehearsal's partial sign-off justified
+(``runs/full_third.rst``) into one build from the floorplan, on RTL 1f35db6
+and the gapped luma banks of commit 3423613::
+
+   make flow-floorplan flow-place flow-cts flow-grt flow-route   (variant base)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - rehearsal finding
+     - change in this pass (commit)
+   * - the router's first pass spent 48 min on M2 end-of-line rules between
+       neighbouring cells' pins in the packed north; the cells filled about
+       two thirds of the free core at a fixed density of 0.55
+     - density from the padded cells' share of the free core plus 5%
+       (``PLACE_DENSITY_LB_ADDON``), and one free site beside every cell in
+       global and detailed placement (94d9272)
+   * - 24 slews up to 0.345 ns against 0.32 ns after extraction, among them
+       the far gate clones' SE pins on the 438 scan enable buffers that global
+       placement had left
+     - ``flow/scan_enable.tcl`` builds the scan enable tree from the placed
+       SE pins (32 pins within 30 um a leaf, fanout 8 above); slew and
+       capacitance repaired with 20% margin (94d9272)
+   * - 7 setup endpoints from ``axr_rvalid``, -35.7 ps; the flow read
+       -6.5 ps at global routing and -37.8 ps on the routed layout
+     - setup repaired to a 20 ps margin at the tree and at global routing;
+       the failing path's 44 fF single-pin wire falls under the slew margin
+       (94d9272)
+   * - ``ir`` found its VDD feed points on no VDD wire
+     - M8 and M9 start with VDD, under the VDD bumps; feed points on the
+       straps' centre lines (94d9272)
+   * - the router ran 57 passes on 6 violations it could not clear
+     - the router stops at its 20th pass (94d9272)
+
+Two runs stopped on the way and were fixed. The scan enable hook read a
+setting of its own file from inside a procedure, which the flow's hook
+sourcing does not allow (d32f542), and restitching after the tree found a
+repair buffer left driving nothing on an old chain end (f7d7b11). The
+second fix acts only after placement repair, so the placed database was
+kept and the tree stage was run again from it.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - third pass
+     - this pass
+   * - density target
+     - 0.55
+     - 0.516 (padded lower bound 0.480)
+   * - cell area, utilization (``make flow-check``)
+     - 13,471 um2, 48.2%
+     - 13,974 um2, 48.9%
+   * - clock gates after cloning
+     - 1,936
+     - 2,338 (2,053 clones)
+   * - scan enable tree
+     - by repair, 438 buffers
+     - 1,183 buffers: 1,026 leaves for 17,053 SE pins, then 130, 19, 5, 2
+       and 1
+   * - setup at SS, ideal clocks
+     - -12.5 ps
+     - -44.3 ps, total -114.2 ps
+   * - wall time of global placement with its hook, resize, legalization
+     - not recorded
+     - 33 min 31 s, 7 min 08 s, 7 min 50 s (4 threads, at most 2.1 GB)
+
+The cells now cover the whole free core, the strips outside the bank columns
+and the corners beside the chroma pair included
+(``runs/full_fourth_tree.png``, drawn after the tree by
+``scripts/layout_image.tcl``). ``make flow-check`` passed.
+
+Clock tree
+----------
+
+The tree stage took 14 min 10 s on 8 threads at 2.3 GB. Its repair found 421
+setup endpoints and 1,702 hold endpoints, and ended at +20.0 ps of setup, the
+margin, and +5.0 ps of hold with 146 hold buffers. The flow's own final
+report of the stage reads -185 ps at ``pix_valid``, because it times the
+output budget from an ideal reference; the repair and the next stages time
+it from the port register's clock pin, as sign-off does.
+
+``make check-clock CHECK_SPEF=estimate`` on ``4_cts.odb`` (SS with the late
+derate unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - budget
+     - third pass
+     - this pass
+   * - latest flop, mean
+     - 350
+     - 376.7, 330.7
+     - 386.2, 351.1
+   * - largest trunk, root-to-gate, gate, gate-to-flop portion
+     - 115, 130, 45, 35
+     - 125.1, 176.2, 47.8, 30.6
+     - 123.0, 193.5, 47.8, 33.1
+   * - skew at the port registers, SS, TT, FF
+     - 80
+     - 52.3, 47.0, 44.3
+     - 33.5, 27.3, 25.4
+   * - farthest port register from their mean, SS
+     - 45
+     - 32.9
+     - 23.2
+   * - worst clock slew at TT
+     - 60
+     - 40.0
+     - 40.6
+   * - SRAM input hold slack at FF
+     - 0
+     - 4.6 to 20.5
+     - 5.2 to 19.2
+   * - hold cells, on SI paths and functional
+     -
+     - 1,561: 895 and 666
+     - 1,515: 845 and 670
+
+Spreading the cells lengthened the tree's upper levels: the root-to-gate
+portion grew by 17 ps, and the latest flop by 9.5 ps. The port registers
+came closer together.
+
+Global routing
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - third pass
+     - this pass
+   * - overflow
+     - 0
+     - 0
+   * - resources used, M2 and M3 after the margins
+     - 23.5%, 39.5% and 40.5%
+     - 26.2%, 47.6% and 48.0%
+   * - wirelength
+     - 926,569 um
+     - 1,020,797 um
+   * - setup at SS after repair
+     - +0.33 ps
+     - +20.1 ps (274 endpoints repaired)
+   * - hold cells added, total, on SI paths and functional
+     - 191; 1,752: 1,010 and 742
+     - 109; 1,624: 937 and 687
+   * - antenna violations
+     - 0
+     - 0
+   * - wall time, peak memory (8 threads)
+     - 30 min 07 s, 3.5 GB
+     - 20 min 11 s, 3.3 GB
