@@ -22,8 +22,10 @@ signoff-ci:
 	signoff run signoff/tnr.toml --only lock,design,bench
 
 # Rebuild the level to GDS and its views, then run the project's checks and
-# the whole sign-off; a failing check does not stop the others
+# the whole sign-off, which records its figures in runs/signoff.csv; a
+# failing check does not stop the others
 PROJECT_CHECKS = flow-check scan-shift reset-x checks
+SIGNOFF_CORES ?= 12
 
 signoff: flow-gds flow-views
 	@status=0; \
@@ -31,7 +33,7 @@ signoff: flow-gds flow-views
 	  echo "signoff: project check $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: project check $$check FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/tnr.toml || status=1; \
+	signoff run signoff/tnr.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	exit $$status
 
 -include model/model.mk
