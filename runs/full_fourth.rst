@@ -163,3 +163,81 @@ Global routing
    * - wall time, peak memory (8 threads)
      - 30 min 07 s, 3.5 GB
      - 20 min 11 s, 3.3 GB
+
+Detailed routing
+----------------
+
+The router cleared every violation at its seventh pass, in 1 h 44 min 43 s
+on 8 threads at a peak of 36.8 GB; the whole stage, antenna check and fill
+included, took 1 h 52 min 43 s at 37.7 GB. The rehearsal had needed 3 h
+53 min and ended on 6 violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - pass
+     - rehearsal violations
+     - rehearsal time
+     - this pass violations
+     - this pass time
+   * - 1
+     - 26,681
+     - 47 min 57 s
+     - 26,151
+     - 40 min 09 s
+   * - 2
+     - 3,154
+     - 59 min 22 s
+     - 2,837
+     - 39 min 13 s
+   * - 3
+     - 1,958
+     - 31 min 58 s
+     - 1,565
+     - 17 min 18 s
+   * - 4
+     - 44
+     - 16 min 07 s
+     - 24
+     - 6 min 36 s
+   * - 5 to 7
+     - 9, 6, 6
+     - about 3 min
+     - 2, 2, 0
+     - 1 min 20 s
+
+``scripts/drc_summary.py`` on the report after the second pass:
+
+.. code-block:: text
+
+   count  type / layer
+    1212  Lef58EolKeepOut / M2
+     362  Recheck / M2
+     301  Metal Spacing / M3
+     243  Lef58SpacingEndOfLine / M2
+     236  Recheck / M3
+     108  Short / M2
+
+   count  20 um tile (x, y of its lower left corner, um)
+      94  (120, 160)
+      86  (160, 180)
+      76  (200, 180)
+      74  (100, 180)
+
+The first pass left almost as many violations as the rehearsal's, and of the
+same kind: M2 end-of-line rules between cell pins, most of them in the north
+third. Spreading and padding the cells shortened each pass by a sixth to a
+half rather than removing that class. The gap between the stacked luma banks
+removed the six M4 errors that the rehearsal could not clear. No antenna
+violation was found.
+
+Final database
+--------------
+
+The fill, extraction, final report and stream (``make flow-final flow-gds``)
+took 12 min. The signal routing, drawn by ``scripts/layout_image.tcl``
+without the supply nets, is ``runs/routed_fourth.png``. The flow's own
+final report, on its extracted parasitics, reads +2.46 ps of setup at SS with
+no failing endpoint, and a drop of 2.26% on VDD and 2.71% on VSS at 133 mW,
+with its own feed points and default activity; sign-off's figures follow.
