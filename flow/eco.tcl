@@ -114,6 +114,46 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 progress "incremental global routing start"
 
+# Give each scan_in port that meets an SI pin directly a buffer of its own,
+# placed inside the core beside the port. Layouts stitched before the flow
+# buffered scan_in kept such ports wherever hold repair had put no cell.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered_ports 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  regexp {\[(\d+)\]} [$port getName] -> chain
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_net$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered_ports
+}
+global_connect
+puts "eco: $buffered_ports scan_in ports buffered"
+progress "scan_in port buffers"
+
 # Repair slew and capacitance, then setup and hold, to the flow's margins.
 # Repair reads the extracted parasitics, and the nets that it makes have
 # none (EST-0027), so its own slack is optimistic until the routed layout
@@ -124,7 +164,10 @@ progress "design repair"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 progress "setup repair"
 
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Repair hold 5 ps beyond the flow's margin: on the fourth pass sign-off's
+# extraction read 16 hold endpoints at FF up to 5.3 ps below zero where the
+# flow had repaired to +5 ps.
+repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}] -verbose
 progress "hold repair"
 
 # Lock every cell that kept its master, so that only new and resized

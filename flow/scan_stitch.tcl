@@ -391,9 +391,53 @@ proc ::scan_stitch::head_net {chain} {
   return $net
 }
 
+# Drive the chain from scan_in through a port buffer of its own, making one
+# where the port has none. The RTL leaves scan_in unread, so the flow's port
+# buffering finds no load on it, and only the hold cells that repair happens
+# to put there stood between some ports and their first SI.
+proc ::scan_stitch::buffer_input {chain} {
+  variable block
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [$port getNet]
+  if {$net ne "NULL"} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [regexp {^BUF} [master_of [[lindex $loads 0] getInst]]]} {
+      return
+    }
+  } else {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $port connect $net
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "scan_in_buffer$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_net$chain"]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+
+  # Place it inside the core next to the port
+  set core [$block getCoreArea]
+  lassign [port_center $port] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Connect one chain from scan_in through every SI to scan_out
 proc ::scan_stitch::stitch {chain order} {
   variable block
+  buffer_input $chain
   set net [head_net $chain]
   set position 0
   foreach inst $order {
