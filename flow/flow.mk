@@ -29,6 +29,10 @@ FLOW_DONT_USE_SYNTH = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
 FLOW_CORES = 4
 FLOW_ROUTE_CORES = 8
 
+# The ECO's router starts with the whole layout's wiring in memory, and on
+# 8 threads grew past 39 GB within a fifth of the die
+FLOW_ECO_ROUTE_CORES = 6
+
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
   FLOW_VARIANT=$(FLOW_VARIANT) VERILOG_FILES="$(addprefix $(FLOW_ROOT)/,$(FLOW_RTL))" \
@@ -81,7 +85,7 @@ $(FLOW_STAMPS)/final.sha: $(FLOW_STAMPS)/route.sha FLOW_FORCE
 	$(call flow_stamp,$< $(FLOW_INPUTS_FINAL),final)
 
 $(FLOW_ECO_STAMPS)/eco.sha: $(FLOW_STAMPS)/final.sha FLOW_FORCE
-	$(call flow_stamp,$< $(FLOW_INPUTS_ECO),eco $(FLOW_CORES) $(FLOW_ROUTE_CORES))
+	$(call flow_stamp,$< $(FLOW_INPUTS_ECO),eco $(FLOW_CORES) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
 
 # Synthesis at the slow corner
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
@@ -128,7 +132,7 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_STAMPS)/eco.sha
 	  { echo "flow: no final layout in $(FLOW_RESULTS); run make flow-final first"; exit 1; }
 	rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(FLOW_ROUTE_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	@test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb -a -s $(FLOW_ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow: the ECO wrote no 6_1_fill.odb and .sdc in $(FLOW_ECO_RESULTS)"; exit 1; }

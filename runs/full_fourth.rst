@@ -241,3 +241,111 @@ without the supply nets, is ``runs/routed_fourth.png``. The flow's own
 final report, on its extracted parasitics, reads +2.46 ps of setup at SS with
 no failing endpoint, and a drop of 2.26% on VDD and 2.71% on VSS at 133 mW,
 with its own feed points and default activity; sign-off's figures follow.
+
+Sign-off
+--------
+
+The whole sign-off ran on the final database and GDS of this pass, on the
+flow of commit f7d7b11, in 32 min 15 s on 12 cores::
+
+   signoff run signoff/tnr.toml -j 12 --record
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 675 s
+           fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[10], scan_in[11], scan_in[12], scan_in[13], scan_in[14] and 7 more
+   FAIL  slack        33 of 36 items passed, 679 s
+           fail setup/func/SS: -0.001977 ns (at least 0), axr_rvalid to front.u_fill/fill_data[26]$_DFFE_PP_/D; 1 of 32560 endpoints miss, by 0.001977 ns in all
+           fail hold/func/FF: -0.005278 ns (at least 0), luma[2].lane_unit/stage9_reciprocal[7]$_SDFF_PP0_/QN to luma[2].lane_unit/stage10_reciprocal[7]$_DFF_P_/D; 16 of 32552 endpoints miss, by 0.03399 ns in all
+           fail hold/shift/FF: -0.005278 ns (at least 0), (the same path); 16 of 32550 endpoints miss, by 0.03399 ns in all
+   PASS  drc          3 of 3 items passed, 1727 s
+           note: the deck ran on 97 of the die's 484 windows; --seed draws others
+   FAIL  clocks       15 of 16 items passed, 1735 s
+           fail port_skew/func/SS/clk_core: 0.047623 ns (at most 0.04545), front.u_input/port_crd[120]$_DFFE_PP_/CLK at 0.2414, mean 0.289; 72 of 689 port registers over
+   PASS  routing      6 of 6 items passed, 1935 s
+   SIGNOFF FAIL tnr (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, placement, structure, design, bench, equiv, coverage,
+crossings, grid, lvs, rtl, parasitics, corners, power, gatesim, macros, ir,
+drc, mutants, exceptions, constrained, sdc, routing and goals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - rehearsal
+     - this pass
+   * - setup at SS, worst, endpoints missing
+     - -35.7 ps, 7
+     - -2.0 ps, 1 (``axr_rvalid``)
+   * - hold at FF, worst, endpoints missing
+     - +3.3 ps, 0
+     - -5.3 ps, 16
+   * - slews over 0.32 ns
+     - 24
+     - 0
+   * - ports without a buffer
+     - 16 ``scan_out``
+     - 12 ``scan_in``
+   * - port registers, farthest from the clock's mean arrival
+     - 58.2 ps
+     - 47.6 ps (limit 45.45 ps)
+   * - router violations, DRC in the judged windows
+     - 6, 1 (V1.S.2)
+     - 0, 0
+   * - power on the workload at TT, static drop VDD and VSS
+     - 85.2 mW, not judged
+     - 86.5 mW, 1.50% and 1.50% (10.5 mV)
+   * - cell area, wire length
+     - not recorded
+     - 14,139 um2, 832,370 um
+
+The 20% slew margin and the scan enable tree removed every slew miss. The
+setup miss from ``axr_rvalid`` fell from 35.7 to 2.0 ps with the 20 ps
+repair margin. The scan_in ports had never been buffered: the RTL leaves
+them unread, so the flow's port buffering found no load, and in the
+rehearsal hold repair had put an HB4 cell on each of them. The stitch now
+buffers them (04fef46). The hold misses are 16 short paths at FF, which
+sign-off's extraction reads up to 10 ps below the flow's repaired +5 ps.
+
+``make check-clock`` with the flow's extracted parasitics (``6_final.spef``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - budget
+     - tree, estimate
+     - routed, extracted
+   * - latest flop at SS with the late derate, mean
+     - 350
+     - 386.2, 351.1
+     - 345.6, 312.4
+   * - largest trunk, root-to-gate, gate, gate-to-flop portion at SS
+     - 115, 130, 45, 35
+     - 123.0, 193.5, 47.8, 33.1
+     - 99.5, 180.9, 46.1, 35.2
+   * - latest flop at TT and FF
+     -
+     - 308.1, 267.0
+     - 275.3, 238.5
+   * - worst SRAM input hold slack at FF
+     - 0
+     - +5.2
+     - -3.4 (``g_luma[1]``, ``wd_in[61]``)
+
+With extraction the insertion delay meets the 350 ps target: the trunk,
+routed 0.16 um wide on M6 and M7, reads 99.5 ps against 123.0 ps estimated
+with M5's resistance. The plan's split still misses in the root-to-gate,
+gate and gate-to-flop rows, which the total absorbs.
+
+``check-clock`` measures the port registers about their own mean arrival
+(27.5 ps at SS), while sign-off's ``port_skew`` measures them about the
+mean arrival of every ``clk_core`` register (0.289 ns). The port registers
+arrive early on the whole, so only sign-off's figure judges the window, and
+the fix is to delay the earliest port registers' leaves.
+
+The deck judged 97 of the 484 windows. The other windows have not been
+judged on this layout.

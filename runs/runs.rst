@@ -117,6 +117,24 @@ for routing. The record of each run is in the file named in the last column.
      - not run
      - 13,471 placed
      - full_third.rst
+   * - base, RTL 1f35db6, flow f7d7b11, fourth pass, spread and padded
+     - global route
+     - +20.1 (repaired to the margin)
+     - 0
+     - +5.0 (margin)
+     - 0
+     - not run
+     - 13,974 placed
+     - full_fourth.rst
+   * - the same, routed and signed off in part
+     - sign-off, extracted
+     - -2.0
+     - -2.0
+     - -5.3
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,139 routed
+     - full_fourth.rst
    * - abc_area, RTL 72bc37b
      - placed
      - -162.8

@@ -163,16 +163,20 @@ if {$share <= $slvt_limit_percent} {
   fail $message
 }
 
-# Hold flops and clock buffers to LVT
-foreach class {flop clock} {
-  set found [dict get $strays $class]
-  set count [tcl::mathop::+ {*}[dict values [dict get $counts $class]]]
-  if {[llength $found]} {
-    fail "[dict get $class_names $class] not LVT: [llength $found] of $count, [join [lrange $found 0 9] {, }]"
-  } else {
-    pass "[dict get $class_names $class] all LVT ($count)"
-  }
+# Hold flops to LVT
+set found [dict get $strays flop]
+set count [tcl::mathop::+ {*}[dict values [dict get $counts flop]]]
+if {[llength $found]} {
+  fail "flops not LVT: [llength $found] of $count, [join [lrange $found 0 9] {, }]"
+} else {
+  pass "flops all LVT ($count)"
 }
+
+# Report the clock cells' flavours. The specification puts clock buffers on
+# SLVT, within the SLVT share judged above.
+set found [dict get $strays clock]
+set count [tcl::mathop::+ {*}[dict values [dict get $counts clock]]]
+say "clock buffers and gates: [llength $found] of $count not LVT, such as [join [lrange $found 0 2] {, }]"
 if {[llength $unknown]} {
   fail "[llength $unknown] cells of no known flavour: [join [lrange $unknown 0 9] {, }]"
 }
