@@ -349,3 +349,35 @@ the fix is to delay the earliest port registers' leaves.
 
 The deck judged 97 of the 484 windows. The other windows have not been
 judged on this layout.
+
+Port register window
+~~~~~~~~~~~~~~~~~~~~
+
+On this layout the port registers' clock arrivals at SS (library delay, the
+midpoint of early and late) span 241.4 to 280.5 ps, while the mean of all
+14,633 ``clk_core`` flops is 289.0 ps (``make check-clock``), so the port
+registers arrive early as a group and the earliest 72 fall outside the
+45.45 ps window. Two repairs on the routed database were tried in a
+standalone OpenROAD session on the flow's extracted parasitics, selecting
+the port registers more than 14.5% of the mean arrival early and changing
+the clock leaf buffer that drives them or their gate clone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - change
+     - leaf buffers changed
+     - port registers still outside the window
+   * - BUFx12f leaf buffers from SLVT to LVT, same footprint
+     - 25
+     - 79
+   * - BUFx12f leaf buffers down to BUFx6f
+     - 25
+     - 159
+
+Neither closes the window: the LVT swap moves the leaves by a few
+picoseconds, and the smaller buffer speeds up the level above it by
+about as much as it slows its own sinks. Neither is in the ECO stage. The
+window needs the port registers' leaves placed later in the tree, or the
+tree's root moved toward them, when the tree is built.
