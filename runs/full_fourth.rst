@@ -376,8 +376,8 @@ the clock leaf buffer that drives them or their gate clone:
      - 25
      - 159
 
-Neither closes the window: the LVT swap moves the leaves by a few
-picoseconds, and the smaller buffer speeds up the level above it by
-about as much as it slows its own sinks. Neither is in the ECO stage. The
-window needs the port registers' leaves placed later in the tree, or the
-tree's root moved toward them, when the tree is built.
+Neither closes the window, and the count before the change was not printed,
+so the trials show only that a leaf buffer's flavour or size does not move
+these registers enough; why the smaller buffer left more of them outside
+was not read further. Neither change is in the ECO stage. The window needs
+the port registers' arrival raised toward the mean when the tree is built.
