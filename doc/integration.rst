@@ -151,38 +151,38 @@ at SS with the 5% late derate, and to 80 ps of skew at the port registers,
 which must lie within 45 ps of their mean arrival at every corner. The
 Liberty views carry the earliest and the latest arrival at each corner.
 
-The figures below come from the third pass's clock tree (variant ``base``,
-RTL 1f35db6), measured by ``make check-clock`` with parasitics estimated from
-placement (``runs/full_third.rst``). They are estimates, and the figures
-extracted from a routed layout will replace them. The latest flop is over
-its limit, which stays open. The trunk was estimated with M5's
-resistance while it is routed wide on M6 and M7, so extraction should read
-lower.
+The figures below come from the fourth pass's routed layout (variant
+``base``, RTL 1f35db6, flow f7d7b11), measured by ``make check-clock`` with
+the flow's extracted parasitics (``runs/full_fourth.rst``). Insertion is the
+late arrival with the 5% derate; the mean and the port register span are
+library delays, the midpoint of early and late, as sign-off measures the
+port window. Sign-off's ``clocks`` check finds the earliest port registers
+47.6 ps before the mean at SS, over the 45.45 ps window, which stays open.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 21 21 21 21
 
    * - corner
-     - latest flop (ps)
-     - mean (ps)
+     - latest flop, late (ps)
+     - mean of all flops (ps)
      - earliest flop (ps)
-     - skew at the 687 port registers (ps)
+     - port registers (ps)
    * - SS
-     - 376.7
-     - 330.7
-     - 262.3
-     - 52.3
+     - 345.6
+     - 289.0
+     - 241.3
+     - 241.4 to 280.5
    * - TT
-     - not measured
-     - not measured
-     - not measured
-     - 47.0
+     - 275.3
+     - 229.6
+     - 193.4
+     - 193.4 to 227.2
    * - FF
-     - not measured
-     - not measured
-     - not measured
-     - 44.3
+     - 238.5
+     - 198.7
+     - 168.8
+     - 168.8 to 199.8
 
 The camera, coordinate and pixel-out port registers meet the warp unit and
 the compositor synchronously. Balance the SoC's clock to those units so that
@@ -438,110 +438,85 @@ Power and drop
 --------------
 
 Sign-off judges power and static drop at TT (0.70 V) with the activity of the
-testbench's head-motion workload. The only workload power measured so far is
-sign-off's power check on the rehearsal's routed layout (variant ``clk1``,
-frozen RTL 822cc1f), in function mode. The specification counts the SRAM
-macros at 3 mW and 5 mW each, and sign-off's limits file gives sign-off the
-same figures.
+testbench's head-motion workload, on the final netlist with extracted
+parasitics. The figures below are from the whole sign-off run on the fourth
+pass's routed layout (``runs/full_fourth.rst``), in function mode. The drop
+is fed from the bumps above, each along the M9 straps under its pad.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 22 28
+   :widths: 60 40
 
-   * - item
-     - figure
-     - source
-   * - whole block on the workload, TT
-     - 85.2 mW
-     - sign-off's power check, rehearsal ``clk1``
-   * - each of the eight ``fakeram_256x64``
-     - 3 mW
-     - :doc:`spec`
-   * - each of the two ``fakeram_256x128``
-     - 5 mW
-     - :doc:`spec`
-   * - the ten macros together
-     - 34 mW
-     - :doc:`spec`
-   * - static drop limit on each rail
-     - 3%, 21 mV at 0.70 V
-     - :doc:`spec`
-   * - static drop per rail on the current grid
-     - not judged yet
-     - sign-off's ``ir`` check
+   * - group, workload at TT (17.18 us)
+     - mW
+   * - macros
+     - 64.9
+   * - clock network
+     - 11.1
+   * - sequential
+     - 5.6
+   * - combinational
+     - 4.9
+   * - whole block (leakage 1.4)
+     - 86.5
 
-Until sign-off's ``ir`` check runs on the current grid, which starts M8 and
-M9 with VDD, the only drop figure is the flow's own report on the rehearsal.
-With its own feed points and activity at 134 mW it read 19.7 mV (3.12%) on
-VDD and 17.3 mV (2.74%) on VSS (``runs/full_third.rst``). That is an
-estimate, and sign-off's figure with the bump feed above is the one that
-counts. The block's drop check uses the whole limit from the M9 straps down,
-so the SoC's own drop to the bumps belongs to the SoC's budget.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - rail
+     - static drop
+     - worst point
+   * - VDD
+     - 1.50%, 10.5 mV
+     - ``front.u_banks/g_luma[1]`` macro, (34.4, 72.4) um
+   * - VSS
+     - 1.51%, 10.5 mV
+     - clock leaf buffer ``clk_leaf_33``, (105.8, 48.6) um
+
+The limit is 3% on each rail (21 mV at 0.70 V), and the block's check uses
+the whole of it from the M9 straps down, so the SoC's own drop to the bumps
+belongs to the SoC's budget. The macro group holds the macros' Liberty power
+and, on top of it, the specification's 3 mW for each ``fakeram_256x64`` and
+5 mW for each ``fakeram_256x128`` (34 mW), which sign-off adds to each
+instance, so the figures above count the macros about 31 mW higher than
+the specification does.
 
 Sign-off status
 ---------------
 
-The block is **not signed off**. No routed layout of the current flow exists
-yet. Part of sign-off ran on the rehearsal's routed layout (variant ``clk1``,
-frozen RTL 822cc1f, ``runs/full_third.rst``), which predates the buffered
-``scan_out`` ports, the scripted ``scan_en`` tree, the spaced luma banks and
-the grid that starts with VDD.
+The block is **not signed off**. The whole sign-off run on the fourth pass's
+routed layout (RTL 1f35db6, flow f7d7b11, ``runs/full_fourth.rst``, figures
+in ``runs/signoff.csv``) passed 25 checks and failed three.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 22 78
 
    * - check
-     - state
-     - run
-   * - placement, grid, macros, parasitics, corners
+     - state on the fourth pass
+   * - lock, size, placement, structure, grid, macros, parasitics, corners,
+       sdc, constrained, exceptions, goals
      - passed
-     - rehearsal ``clk1``
-   * - lvs
-     - passed, with the layout's metal traced to the cells' pins, since the
-       kit has no LVS deck
-     - rehearsal ``clk1``
-   * - electrical
-     - failed on 24 slews over 0.32 ns and 16 ``scan_out`` ports without a
-       buffer. The flow has since buffered every ``scan_out`` and repairs
-       slew with a 20% margin.
-     - rehearsal ``clk1``
+   * - design, bench, coverage, mutants, equiv, rtl, gatesim, crossings
+     - passed; one mutant survives in control logic and is listed in the
+       README
+   * - power, ir
+     - passed: 86.5 mW, 1.50% on each rail
+   * - drc, lvs, routing
+     - passed. The deck judged 97 of the die's 484 windows; LVS traces the
+       metal to the cells' pins, since the kit has no LVS deck
    * - slack
-     - failed on 7 setup paths from ``axr_rvalid``, by 35.7 ps at worst at
-       SS. Hold met at every corner.
-     - rehearsal ``clk1``
-   * - drc
-     - failed on one V1 spacing error in the fifth of the die that the deck
-       judged
-     - rehearsal ``clk1``
+     - failed: one setup endpoint at -2.0 ps from ``axr_rvalid`` and 16 hold
+       endpoints at FF down to -5.3 ps
+   * - electrical
+     - failed: 12 ``scan_in`` ports without a buffer; no slew, capacitance
+       or fanout violation
    * - clocks
-     - failed, with the port registers spread 58 ps about their mean, over
-       their window
-     - rehearsal ``clk1``
-   * - routing
-     - failed on six M4 spacing errors where the luma banks abut. The
-       floorplan now stands the banks two M4 tracks apart.
-     - rehearsal ``clk1``
-   * - power
-     - passed on the workload at TT
-     - rehearsal ``clk1``
-   * - ir
-     - not judged. On the rehearsal's grid, which started M8 and M9 with VSS
-       under the VDD bumps, the check found its feed points on no wire of
-       their rail. The current grid has not been run.
-     - rehearsal ``clk1``
-   * - design, bench, coverage, mutants
-     - passed, with 30 of 30 mutants caught and 19 of 20 in control logic
-     - RTL of commit 6dbe710 (``README.rst``)
-   * - rtl
-     - all 14,779 registers of the synthesized netlist proved
-     - synthesis of RTL 1f35db6 (``runs/rtl_proof.rst``)
+     - failed: the earliest port registers 47.6 ps before the mean clock
+       arrival, against 45.45 ps
    * - antenna
      - not applicable, the kit has no antenna rules
-     - rehearsal ``clk1``
-
-The other checks, and a full sign-off run in both modes, have not been run
-on a routed layout.
 
 Hand-off views
 --------------
