@@ -164,10 +164,10 @@ progress "design repair"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 progress "setup repair"
 
-# Repair hold 5 ps beyond the flow's margin: on the fourth pass sign-off's
-# extraction read 16 hold endpoints at FF up to 5.3 ps below zero where the
-# flow had repaired to +5 ps.
-repair_timing -hold -hold_margin [expr {$::env(HOLD_SLACK_MARGIN) + 5}] -verbose
+# Repair hold to the flow's margin. On the fourth pass this extraction read
+# the same -5.3 ps at FF as sign-off; 5 ps more margin put 1,470 hold
+# buffers on the routed layout.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 progress "hold repair"
 
 # Lock every cell that kept its master, so that only new and resized
