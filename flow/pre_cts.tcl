@@ -245,11 +245,25 @@ set ::clock_macros $macros
 # tree took six buffered levels, 212 ps, to reach about 3,600 gates and
 # ungated flops, against 130 ps in the budget.
 set points {}
+set ungated {}
 foreach iterm $sinks {
   set box [[$iterm getInst] getBBox]
-  lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+  set point [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [clock_pin_load $iterm]]
+  if {[regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+    lappend points $point
+  } else {
+    lappend ungated $point
+  }
 }
+
+# Put a buffer level in front of the ungated flops, where the gated ones have
+# their clock gate. Without it the ungated flops, among them most port
+# registers, arrived a gate's delay before the mean of all flops, and the
+# earliest port registers lay 47.6 ps before it against a 45.45 ps window.
+set flop_groups [split_points $ungated 24 20.0 20.0]
+lappend points {*}[drive_groups $flop_groups BUFx4f_ASAP7_75t_SL flops 1.0]
+puts "pre_cts: [llength $flop_groups] buffers in front of [llength $ungated] ungated flops"
 set leaves [split_points $points 24 24.0 45.0]
 set inputs [drive_groups $leaves BUFx12f_ASAP7_75t_SL leaf 1.0]
 puts "pre_cts: [llength $leaves] leaf buffers for [llength $points] gates and ungated flops"

@@ -381,3 +381,40 @@ so the trials show only that a leaf buffer's flavour or size does not move
 these registers enough; why the smaller buffer left more of them outside
 was not read further. Neither change is in the ECO stage. The window needs
 the port registers' arrival raised toward the mean when the tree is built.
+
+Of the port-like registers on the routed layout (the camera, coordinate,
+fill, pixel and AXI write registers), 507 have no clock gate and 22 have one,
+while 13,026 of all 14,633 ``clk_core`` flops are gated. The ungated flops
+miss the gate's delay, so the port registers arrive early as a group.
+``flow/pre_cts.tcl`` now drives the ungated flops through a buffer level of
+their own (BUFx4f SLVT, at most 24 flops within 20 um), in the place of the
+gate that the others have. A tree-only trial on this pass's placement
+(``pre_cts.tcl`` and the builder for ``clk_apb``, no repair), judged by
+``make check-clock CHECK_SPEF=estimate`` at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (library delay unless named)
+     - tree as built
+     - with the ungated buffer level
+   * - mean of all flops
+     - 323.7 ps
+     - 323.2 ps
+   * - port registers
+     - 279.9 to 302.4 ps
+     - 296.9 to 330.6 ps
+   * - earliest port register before the mean
+     - 43.8 ps
+     - 26.3 ps
+   * - latest flop, late with the derate
+     - 379.0 ps
+     - 378.6 ps
+   * - buffers added
+     -
+     - 188, for 1,607 ungated flops
+
+The estimate read 44.9 ps on this pass's built tree where sign-off read
+47.6 ps extracted, so the change leaves about 16 ps of margin in the window.
+It takes effect from the next pass's tree.
