@@ -418,3 +418,23 @@ gate that the others have. A tree-only trial on this pass's placement
 The estimate read 44.9 ps on this pass's built tree where sign-off read
 47.6 ps extracted, so the change leaves about 16 ps of margin in the window.
 It takes effect from the next pass's tree.
+
+ECO on the routed layout
+------------------------
+
+``make flow-eco`` was run on this layout. On its own extraction it read
++2.5 ps of setup at SS and -5.3 ps of hold at FF, the same hold figure as
+sign-off. It buffered the 12 ``scan_in`` ports, repaired 21 slew
+violations of its stricter margin with 32 buffers, setup with 4 resizes and
+hold to +5 ps, and left 240 cells added and 6 resized, with the wiring of
+236 nets cleared; with hold repaired to +10 ps instead, 1,470 hold buffers
+were added. Its detailed routing did not finish. The router read a guide for
+every net (1,039,009), and on 6 threads its first pass grew to 36.7 GB at a
+fifth of the die and 43.8 GB soon after, against 32 GB for the whole first
+pass of the flow's own routing on 8 threads; it was stopped before the
+machine's 48 GB ran out. So the stage costs a full detailed routing of the
+block, about 2 hours with the machine to itself, and was not completed here.
+The settings that it would have repaired are in the flow for the next pass:
+setup repaired to 30 ps and hold to 10 ps at the tree and global routing,
+``scan_in`` buffered by the stitch, and the ungated flops behind a buffer
+level.
