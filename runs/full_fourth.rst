@@ -438,3 +438,36 @@ The settings that it would have repaired are in the flow for the next pass:
 setup repaired to 30 ps and hold to 10 ps at the tree and global routing,
 ``scan_in`` buffered by the stitch, and the ungated flops behind a buffer
 level.
+
+Judged DRC windows
+~~~~~~~~~~~~~~~~~~
+
+The ``drc`` check judges 97 of the die's 484 windows a run, drawn by
+``--seed``. Further draws on the same GDS, each ``signoff run
+signoff/tnr.toml --only drc --seed N -j 12`` with its own ``--out``, all
+passed. ``scripts/drc_windows.py`` places each run's window clips on the
+22 by 22 grid of windows (a few clips of a draw land on the same window,
+since the clip's halo moves its centre):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - draw
+     - verdict
+     - windows placed
+     - judged in all
+   * - default (the whole sign-off run)
+     - PASS
+     - 97
+     - 97
+   * - ``--seed 2``
+     - PASS, 811 s
+     - 94
+     - 162
+   * - ``--seed 3``
+     - PASS, 838 s
+     - 96
+     - 213 (44%)
+
+More than half of the die's windows have not been judged on this layout.
