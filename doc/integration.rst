@@ -504,8 +504,8 @@ in ``runs/signoff.csv``) passed 25 checks and failed three.
    * - power, ir
      - passed: 86.5 mW, 1.50% on each rail
    * - drc, lvs, routing
-     - passed. The deck judges 97 of the die's 484 windows a run, and three
-       draws judged 213 of them, all clean; LVS traces the metal to the
+     - passed. The deck judges 97 of the die's 484 windows a run, and four
+       draws judged 252 of them, all clean; LVS traces the metal to the
        cells' pins, since the kit has no LVS deck
    * - slack
      - failed: one setup endpoint at -2.0 ps from ``axr_rvalid`` and 16 hold

@@ -469,5 +469,9 @@ since the clip's halo moves its centre):
      - PASS, 838 s
      - 96
      - 213 (44%)
+   * - ``--seed 4`` (``-j 10``)
+     - PASS, 1120 s
+     - 94
+     - 252 (52%)
 
-More than half of the die's windows have not been judged on this layout.
+232 of the die's 484 windows have not been judged on this layout.
