@@ -42,5 +42,28 @@ endpoints and 2,798 hold endpoints, and ended at +29.9 ps of setup and
 of which 1,879 are on SI paths and 726 on functional paths, against 1,515
 in the fourth pass at a 5 ps margin.
 
+``make check-clock CHECK_SPEF=estimate CHECK_CORNERS=ss`` on ``4_cts.odb``
+(library delay unless named):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - fourth pass, tree
+     - this pass, tree
+   * - mean of all flops
+     - 325.8 ps
+     - 325.8 ps
+   * - port registers
+     - 280.9 to 314.4 ps
+     - 297.0 to 335.7 ps
+   * - earliest port register before the mean (window 45.45 ps)
+     - 44.9 ps
+     - 28.8 ps
+   * - latest flop, late with the derate
+     - 386.2 ps
+     - 384.5 ps
+
 Global routing, detailed routing and sign-off of this pass had not been
 run when this record was written.
