@@ -65,5 +65,15 @@ in the fourth pass at a 5 ps margin.
      - 386.2 ps
      - 384.5 ps
 
-Global routing, detailed routing and sign-off of this pass had not been
-run when this record was written.
+Global routing
+--------------
+
+Global routing took 15 min 38 s on 8 threads and left no overflow, with
+26.3% of the resources used and 1,023,411 um of wire. Its repair found 204
+setup and 173 hold endpoints and ended at +30.1 ps of setup and +10.0 ps of
+hold, with 165 more hold buffers: 2,770 hold cells in all, 2,024 on SI
+paths and 746 functional. No antenna violation was found.
+
+Detailed routing and sign-off of this pass had not been run when this
+record was written; the next step is ``make flow-route`` from this
+database.
