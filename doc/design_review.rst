@@ -250,9 +250,9 @@ by their plusargs.
        ungated clusters, 45 ps gate, 35 ps gate to flops. Trunk and clock
        cells may be SLVT.
      - ``make check-clock`` split by portion at SS, TT and FF, on each tree
-       in ``runs/clock_tree_trials.rst`` and on the fourth pass's routed
-       layout (``runs/full_fourth.rst``: 345.6 ps at the latest flop, the
-       split over budget in three rows)
+       in ``runs/clock_tree_trials.rst`` and on the fifth pass's routed
+       layout (``runs/full_fifth.rst``: 346.2 ps at the latest flop; the
+       split misses in one row, root to the gates at 178.0 ps, open)
    * - C2
      - The clock gate wrapper's ICGx2 cannot drive a cluster. Into about
        25 fF (30 flops and their wire) it takes 84 ps at SS against the
@@ -263,8 +263,9 @@ by their plusargs.
        flops within 20 um and sizes every gate and clone by its cluster,
        up to ICGx8DC.
      - sign-off's ``clocks`` and ``electrical`` checks, and the clock-pin
-       slew at TT in ``make check-clock``; on the fourth pass both checks'
-       slew and capacitance items pass (``runs/full_fourth.rst``)
+       slew at TT in ``make check-clock``; on the fifth pass both checks'
+       slew and capacitance items pass, clock slew 47.8 ps at TT
+       (``runs/full_fifth.rst``)
    * - C3
      - Joining an SRAM's clock at its port gate's input leaves a lead of
        one gate, about 21 ps at FF, while the address reaches the macro at
@@ -273,8 +274,9 @@ by their plusargs.
      - Each SRAM takes its clock one buffer level above its port
        registers' gate clone (``flow/post_cts.tcl``).
      - hold at FF at every SRAM input in sign-off's timing check, and the
-       SRAM lead and input hold in ``make check-clock``; on the fourth pass
-       one SRAM input reads -3.4 ps at FF, open (``runs/full_fourth.rst``)
+       SRAM lead and input hold in ``make check-clock``; on the fifth pass
+       every SRAM input meets hold at FF, +7.4 ps at worst, and sign-off's
+       hold at FF passes (``runs/full_fifth.rst``)
    * - C4
      - A chain end behind a clock gate lies 36 to 84 ps off the port
        registers' mean arrival, outside the 45 ps window that
@@ -284,5 +286,5 @@ by their plusargs.
        near the scan pins (``flow/scan_stitch.tcl``).
      - the floorplan and chain check, the chain ends among the port
        registers in ``make check-clock``, and sign-off's ``clocks`` check;
-       on the fourth pass the chain ends are ungated and the window misses
-       by 2.2 ps at a camera port register, open (``runs/full_fourth.rst``)
+       on the fifth pass the chain ends are ungated and every port register
+       lies within 27.9 ps of the mean at SS (``runs/full_fifth.rst``)

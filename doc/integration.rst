@@ -151,13 +151,14 @@ at SS with the 5% late derate, and to 80 ps of skew at the port registers,
 which must lie within 45 ps of their mean arrival at every corner. The
 Liberty views carry the earliest and the latest arrival at each corner.
 
-The figures below come from the fourth pass's routed layout (variant
-``base``, RTL 1f35db6, flow f7d7b11), measured by ``make check-clock`` with
-the flow's extracted parasitics (``runs/full_fourth.rst``). Insertion is the
-late arrival with the 5% derate; the mean and the port register span are
-library delays, the midpoint of early and late, as sign-off measures the
-port window. Sign-off's ``clocks`` check finds the earliest port registers
-47.6 ps before the mean at SS, over the 45.45 ps window, which stays open.
+The figures below come from the fifth pass's routed layout (variant
+``base``, RTL 1f35db6, flow 98154b0), measured by ``make check-clock`` with
+the flow's extracted parasitics (``runs/full_fifth.rst``). Insertion is the
+late arrival with the 5% derate; the mean, the earliest flop and the port
+register span are library delays, the midpoint of early and late, as
+sign-off measures the port window. Sign-off's ``clocks`` check finds the
+port registers within 27.9 ps of the mean at SS (21.1 ps at TT, 17.2 ps at
+FF), inside the 45.45 ps window.
 
 .. list-table::
    :header-rows: 1
@@ -169,20 +170,20 @@ port window. Sign-off's ``clocks`` check finds the earliest port registers
      - earliest flop (ps)
      - port registers (ps)
    * - SS
-     - 345.6
-     - 289.0
-     - 241.3
-     - 241.4 to 280.5
+     - 346.2
+     - 291.9
+     - 258.9
+     - 264.0 to 297.9
    * - TT
-     - 275.3
-     - 229.6
-     - 193.4
-     - 193.4 to 227.2
+     - 274.5
+     - 231.6
+     - 206.2
+     - 210.5 to 236.6
    * - FF
-     - 238.5
-     - 198.7
-     - 168.8
-     - 168.8 to 199.8
+     - 237.1
+     - 200.1
+     - 179.1
+     - 182.9 to 205.3
 
 The camera, coordinate and pixel-out port registers meet the warp unit and
 the compositor synchronously. Balance the SoC's clock to those units so that
@@ -439,8 +440,8 @@ Power and drop
 
 Sign-off judges power and static drop at TT (0.70 V) with the activity of the
 testbench's head-motion workload, on the final netlist with extracted
-parasitics. The figures below are from the whole sign-off run on the fourth
-pass's routed layout (``runs/full_fourth.rst``), in function mode. The drop
+parasitics. The figures below are from the whole sign-off run on the fifth
+pass's routed layout (``runs/full_fifth.rst``), in function mode. The drop
 is fed from the bumps above, each along the M9 straps under its pad.
 
 .. list-table::
@@ -452,13 +453,13 @@ is fed from the bumps above, each along the M9 straps under its pad.
    * - macros
      - 64.9
    * - clock network
-     - 11.1
+     - 11.2
    * - sequential
      - 5.6
    * - combinational
      - 4.9
    * - whole block (leakage 1.4)
-     - 86.5
+     - 86.6
 
 .. list-table::
    :header-rows: 1
@@ -468,11 +469,11 @@ is fed from the bumps above, each along the M9 straps under its pad.
      - static drop
      - worst point
    * - VDD
-     - 1.50%, 10.5 mV
-     - ``front.u_banks/g_luma[1]`` macro, (34.4, 72.4) um
+     - 1.52%, 10.6 mV
+     - SRAM clock buffer ``clk_sram_2``, (46.3, 51.0) um
    * - VSS
-     - 1.51%, 10.5 mV
-     - clock leaf buffer ``clk_leaf_33``, (105.8, 48.6) um
+     - 1.49%, 10.4 mV
+     - clock leaf buffer ``clk_leaf_15``, (105.8, 14.0) um
 
 The limit is 3% on each rail (21 mV at 0.70 V), and the block's check uses
 the whole of it from the M9 straps down, so the SoC's own drop to the bumps
@@ -485,16 +486,19 @@ the specification does.
 Sign-off status
 ---------------
 
-The block is **not signed off**. The whole sign-off run on the fourth pass's
-routed layout (RTL 1f35db6, flow f7d7b11, ``runs/full_fourth.rst``, figures
-in ``runs/signoff.csv``) passed 25 checks and failed three.
+The block is **not signed off**: only a SIGNOFF PASS of one ``make
+signoff`` from a clean checkout signs it off, and that run has not been
+recorded yet. On the fifth pass's routed layout (RTL 1f35db6, flow 98154b0,
+``runs/full_fifth.rst``, figures in ``runs/signoff.csv``) every check
+passed; the run's verdict was SIGNOFF FAIL only because three pending rows
+of the fourth pass, under which nothing failed any more, were still listed.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - state on the fourth pass
+     - state on the fifth pass
    * - lock, size, placement, structure, grid, macros, parasitics, corners,
        sdc, constrained, exceptions, goals
      - passed
@@ -502,20 +506,19 @@ in ``runs/signoff.csv``) passed 25 checks and failed three.
      - passed; one mutant survives in control logic and is listed in the
        README
    * - power, ir
-     - passed: 86.5 mW, 1.50% on each rail
+     - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
-     - passed. The deck judges 97 of the die's 484 windows a run, and four
-       draws judged 252 of them, all clean; LVS traces the metal to the
+     - passed. The deck judges 97 of the die's 484 windows a run, and only
+       the default draw has run on this layout; LVS traces the metal to the
        cells' pins, since the kit has no LVS deck
    * - slack
-     - failed: one setup endpoint at -2.0 ps from ``axr_rvalid`` and 16 hold
-       endpoints at FF down to -5.3 ps
+     - passed: setup +5.0 ps at SS, hold +2.8 ps at FF, in both modes
    * - electrical
-     - failed: 12 ``scan_in`` ports without a buffer; no slew, capacitance
-       or fanout violation
+     - passed: no slew, capacitance or fanout violation, every ``scan_in``
+       port buffered
    * - clocks
-     - failed: the earliest port registers 47.6 ps before the mean clock
-       arrival, against 45.45 ps
+     - passed: port registers within 27.9 ps of the mean clock arrival,
+       clock slew 47.8 ps at TT
    * - antenna
      - not applicable, the kit has no antenna rules
 
