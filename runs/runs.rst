@@ -135,6 +135,25 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,139 routed
      - full_fourth.rst
+   * - base, RTL 1f35db6, flow 98154b0, fifth pass, scan_in buffers, ungated
+       flop buffers, 30 and 10 ps margins
+     - global route
+     - +30.1 (repaired to the margin)
+     - 0
+     - +10.0 (margin)
+     - 0
+     - not run
+     - 13,975 placed
+     - full_fifth.rst
+   * - the same, routed; every sign-off check passes
+     - sign-off, extracted
+     - +5.0
+     - 0
+     - +2.8
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,266 routed
+     - full_fifth.rst
    * - abc_area, RTL 72bc37b
      - placed
      - -162.8
