@@ -22,7 +22,7 @@ and ``scripts/drc_windows.py`` placed each run's window clips on the die's
      - windows on the grid
    * - default (the whole sign-off run)
      - pass, 0
-     - 1,998 s in the run
+     - part of the whole run
      - 97
    * - seed 6
      - pass, 0
