@@ -508,8 +508,9 @@ of the fourth pass, under which nothing failed any more, were still listed.
    * - power, ir
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
-     - passed. The deck judges 97 of the die's 484 windows a run, and only
-       the default draw has run on this layout; LVS traces the metal to the
+     - passed. The deck judges 97 of the die's 484 windows a run, and
+       seven draws judged 307 of them on this layout, all clean
+       (``runs/drc_coverage_fifth.rst``); LVS traces the metal to the
        cells' pins, since the kit has no LVS deck
    * - slack
      - passed: setup +5.0 ps at SS, hold +2.8 ps at FF, in both modes
