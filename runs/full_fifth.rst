@@ -120,7 +120,10 @@ wrote ``runs/signoff.csv``. Every check passed on the layout; its verdict
 was SIGNOFF FAIL only because ``signoff/pending`` still held the fourth
 pass's rows for ``slack``, ``clocks`` and ``electrical``, under which
 nothing failed any more ("nothing fails under the pending row ...: remove
-the row"). Those rows were removed after this run.
+the row"). Those rows were removed after this run, and
+``signoff run signoff/tnr.toml --only slack,clocks,electrical -j 6`` on the
+same layout then passed all three (36, 16 and 13 items; SIGNOFF PARTIAL, as
+for any ``--only`` run).
 
 .. list-table::
    :header-rows: 1
