@@ -509,7 +509,7 @@ of the fourth pass, under which nothing failed any more, were still listed.
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
      - passed. The deck judges 97 of the die's 484 windows a run, and
-       seven draws judged 307 of them on this layout, all clean
+       eight draws judged 317 of them on this layout, all clean
        (``runs/drc_coverage_fifth.rst``); LVS traces the metal to the
        cells' pins, since the kit has no LVS deck
    * - slack

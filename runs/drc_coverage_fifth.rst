@@ -40,6 +40,10 @@ and ``scripts/drc_windows.py`` placed each run's window clips on the die's
      - pass, 0
      - 1,569 s, ``-j 6``
      - 95
+   * - seed 10
+     - pass, 0
+     - 1,600 s, ``-j 5``
+     - 91
    * - seed 16
      - pass, 0
      - 2,141 s, ``-j 4``
@@ -49,12 +53,13 @@ and ``scripts/drc_windows.py`` placed each run's window clips on the die's
      - 2,226 s, ``-j 4``
      - 97
 
-Seven draws judged **307 of the 484 windows (63.4%)**, every one clean
+Eight draws judged **317 of the 484 windows (65.5%)**, every one clean
 of the rules that sign-off judges. Where two clips of one draw fall in one
-grid window, the count takes them once, so the union may undercount. 177
+grid window, the count takes them once, so the union may undercount. 167
 windows have not been judged on this layout. A draw costs about 25 minutes
 on 6 cores, and each new draw adds fewer windows, so judging the whole die
 by draws takes about twenty more; this is open.
 
-Draws of seeds 10 and 18 were stopped part-way, to keep memory for a
-detailed routing run beside them, and are not counted.
+First draws of seeds 10 and 18 were stopped part-way, to keep memory for
+a detailed routing run beside them, and are not counted; seed 10 was then
+drawn again in full.
