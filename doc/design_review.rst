@@ -251,7 +251,8 @@ by their plusargs.
        cells may be SLVT.
      - ``make check-clock`` split by portion at SS, TT and FF, on each tree
        in ``runs/clock_tree_trials.rst`` and on the fifth pass's routed
-       layout (``runs/full_fifth.rst``: 346.2 ps at the latest flop; the
+       layout and in the release run (``runs/full_fifth.rst``,
+       ``runs/release_run.rst``: 346.2 ps at the latest flop; the
        split misses in one row, root to the gates at 178.0 ps, open)
    * - C2
      - The clock gate wrapper's ICGx2 cannot drive a cluster. Into about
@@ -263,9 +264,10 @@ by their plusargs.
        flops within 20 um and sizes every gate and clone by its cluster,
        up to ICGx8DC.
      - sign-off's ``clocks`` and ``electrical`` checks, and the clock-pin
-       slew at TT in ``make check-clock``; on the fifth pass both checks'
-       slew and capacitance items pass, clock slew 47.8 ps at TT
-       (``runs/full_fifth.rst``)
+       slew at TT in ``make check-clock``; on the fifth pass and in the
+       release run both checks' slew and capacitance items pass, clock
+       slew 47.8 ps at TT (``runs/full_fifth.rst``,
+       ``runs/release_run.rst``)
    * - C3
      - Joining an SRAM's clock at its port gate's input leaves a lead of
        one gate, about 21 ps at FF, while the address reaches the macro at
@@ -274,9 +276,10 @@ by their plusargs.
      - Each SRAM takes its clock one buffer level above its port
        registers' gate clone (``flow/post_cts.tcl``).
      - hold at FF at every SRAM input in sign-off's timing check, and the
-       SRAM lead and input hold in ``make check-clock``; on the fifth pass
-       every SRAM input meets hold at FF, +7.4 ps at worst, and sign-off's
-       hold at FF passes (``runs/full_fifth.rst``)
+       SRAM lead and input hold in ``make check-clock``; on the fifth
+       pass and in the release run every SRAM input meets hold at FF,
+       +7.4 ps at worst, and sign-off's hold at FF passes
+       (``runs/full_fifth.rst``, ``runs/release_run.rst``)
    * - C4
      - A chain end behind a clock gate lies 36 to 84 ps off the port
        registers' mean arrival, outside the 45 ps window that
@@ -286,5 +289,6 @@ by their plusargs.
        near the scan pins (``flow/scan_stitch.tcl``).
      - the floorplan and chain check, the chain ends among the port
        registers in ``make check-clock``, and sign-off's ``clocks`` check;
-       on the fifth pass the chain ends are ungated and every port register
-       lies within 27.9 ps of the mean at SS (``runs/full_fifth.rst``)
+       on the fifth pass and in the release run the chain ends are
+       ungated and every port register lies within 27.9 ps of the mean at
+       SS (``runs/full_fifth.rst``, ``runs/release_run.rst``)

@@ -154,6 +154,17 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,266 routed
      - full_fifth.rst
+   * - release run, clean checkout of 522720a (the fifth pass's inputs),
+       ``make signoff``; SIGNOFF PASS, ``check-clock`` fails on the plan's
+       root-to-gate row
+     - sign-off, extracted
+     - +5.0
+     - 0
+     - +2.8
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,266 routed
+     - release_run.rst
    * - abc_area, RTL 72bc37b
      - placed
      - -162.8
