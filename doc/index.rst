@@ -14,3 +14,4 @@ that the warp unit supplies, and writes the new history back to memory.
    window_proof
    design_review
    integration
+   release

@@ -151,9 +151,10 @@ at SS with the 5% late derate, and to 80 ps of skew at the port registers,
 which must lie within 45 ps of their mean arrival at every corner. The
 Liberty views carry the earliest and the latest arrival at each corner.
 
-The figures below come from the fifth pass's routed layout (variant
-``base``, RTL 1f35db6, flow 98154b0), measured by ``make check-clock`` with
-the flow's extracted parasitics (``runs/full_fifth.rst``). Insertion is the
+The figures below come from release 1.0's routed layout (variant ``base``,
+commit 522720a, RTL 1f35db6, flow 98154b0), measured by ``make check-clock``
+with the flow's extracted parasitics in the release run
+(``runs/release_run.rst``). Insertion is the
 late arrival with the 5% derate; the mean, the earliest flop and the port
 register span are library delays, the midpoint of early and late, as
 sign-off measures the port window. Sign-off's ``clocks`` check finds the
@@ -440,8 +441,8 @@ Power and drop
 
 Sign-off judges power and static drop at TT (0.70 V) with the activity of the
 testbench's head-motion workload, on the final netlist with extracted
-parasitics. The figures below are from the whole sign-off run on the fifth
-pass's routed layout (``runs/full_fifth.rst``), in function mode. The drop
+parasitics. The figures below are from the release run's sign-off on release
+1.0's routed layout (``runs/release_run.rst``), in function mode. The drop
 is fed from the bumps above, each along the M9 straps under its pad.
 
 .. list-table::
@@ -486,19 +487,21 @@ the specification does.
 Sign-off status
 ---------------
 
-The block is **not signed off**: only a SIGNOFF PASS of one ``make
-signoff`` from a clean checkout signs it off, and that run has not been
-recorded yet. On the fifth pass's routed layout (RTL 1f35db6, flow 98154b0,
-``runs/full_fifth.rst``, figures in ``runs/signoff.csv``) every check
-passed; the run's verdict was SIGNOFF FAIL only because three pending rows
-of the fourth pass, under which nothing failed any more, were still listed.
+The block is **not signed off**. One ``make signoff`` from a clean checkout
+of commit 522720a gave SIGNOFF PASS (``runs/release_run.rst``, figures in
+``runs/signoff.csv``), but the project's ``make check-clock`` fails in that
+run on the plan's root-to-gate portion of the clock tree, 178.0 ps against
+130 ps, so ``make signoff`` exits with an error. The specification's
+insertion (346.2 ps against 350 ps) and skew (33.8 ps against 80 ps) targets
+pass. Three different tree structures missed the row, and it stays listed
+in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - state on the fifth pass
+     - state in the release run
    * - lock, size, placement, structure, grid, macros, parasitics, corners,
        sdc, constrained, exceptions, goals
      - passed
@@ -508,10 +511,11 @@ of the fourth pass, under which nothing failed any more, were still listed.
    * - power, ir
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
-     - passed. The deck judges 97 of the die's 484 windows a run, and
-       eight draws judged 317 of them on this layout, all clean
-       (``runs/drc_coverage_fifth.rst``); LVS traces the metal to the
-       cells' pins, since the kit has no LVS deck
+     - passed. The deck judges 97 of the die's 484 windows a run. On the release's
+       GDS the whole run and four seed draws judged 274 of them, all
+       clean (``runs/drc_coverage_release.rst``), and 210 are open.
+       LVS traces the metal to the cells' pins, since the kit has no LVS
+       deck
    * - slack
      - passed: setup +5.0 ps at SS, hold +2.8 ps at FF, in both modes
    * - electrical
