@@ -512,8 +512,8 @@ in ``signoff/pending``.
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
      - passed. The deck judges 97 of the die's 484 windows a run. On the release's
-       GDS the whole run and four seed draws judged 274 of them, all
-       clean (``runs/drc_coverage_release.rst``), and 210 are open.
+       GDS the whole run and seven seed draws judged 329 of them, all
+       clean (``runs/drc_coverage_release.rst``), and 155 are open.
        LVS traces the metal to the cells' pins, since the kit has no LVS
        deck
    * - slack

@@ -53,7 +53,7 @@ this database with the row open.
      - 0.8%
    * - DRC, LVS, routing
      - no error
-     - router 0; DRC clean in 274 of 484
+     - router 0; DRC clean in 329 of 484
        windows; LVS and the routing trace pass
 
 Rebuilding the release
@@ -141,8 +141,8 @@ Open items
        216 um die. ``make check-clock`` fails on it.
    * - DRC coverage
      - the deck judges 97 of the die's 484 windows a run; the whole run
-       and four seed draws judged 274 on the release's GDS, all clean,
-       and 210 windows have not been judged on this layout
+       and seven seed draws judged 329 on the release's GDS, all clean,
+       and 155 windows have not been judged on this layout
        (``runs/drc_coverage_release.rst``)
    * - ECO routing
      - ``make flow-eco`` repairs a routed layout, but its routing has not

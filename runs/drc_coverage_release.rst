@@ -49,14 +49,26 @@ naming the list among them.
      - pass, 0
      - 2,423 s, ``-j 4``
      - 93
+   * - seed 15
+     - pass, 0
+     - 1,729 s, ``-j 4``
+     - 95
+   * - seed 18
+     - pass, 0
+     - 1,586 s, ``-j 4``
+     - 94
+   * - seed 19
+     - pass, 0
+     - 2,109 s, ``-j 3``
+     - 95
 
-The whole run and four seed draws judged **274 of the 484 windows (56.6%)** on the release's GDS, every one clean of the rules that sign-off judges. 210 windows have not been judged on this layout, and release 1.0 lists them as open.
+The whole run and seven seed draws judged **329 of the 484 windows (68.0%)** on the release's GDS, every one clean of the rules that sign-off judges. 155 windows have not been judged on this layout, and release 1.0 lists them as open.
 
-The whole run and the ``--release`` run drew the same 97 windows, so a
-draw depends on its seed and not on the run. Where two clips of one draw
+The whole run and the ``--release`` run, both on the default seed, drew
+the same 97 windows. Where two clips of one draw
 fall in one grid window, the count takes them once, so the union may
 undercount. The draws ran beside other work, on 3 or 4 threads, which is
-why they took 30 to 47 minutes each against about 25 minutes on 6 idle
+why they took 26 to 47 minutes each against about 25 minutes on 6 idle
 cores.
 
 The fifth pass's eight draws (``runs/drc_coverage_fifth.rst``) judged 317
