@@ -41,6 +41,7 @@ signoff: flow-gds flow-views
 -include tb/tb.mk
 -include tb/xreset/xreset.mk
 -include tb/scan/scan.mk
+-include tb/formal/formal.mk
 -include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
@@ -48,6 +49,7 @@ signoff: flow-gds flow-views
 # Run what CI runs
 ci-test:
 	$(MAKE) model-test
+	$(MAKE) mutant-proof
 	@mkdir -p build
 	signoff run signoff/tnr.toml --only lock,design,bench,coverage,mutants -j 6 \
 	  > build/ci_function.log 2>&1 & function=$$!; \

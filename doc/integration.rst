@@ -506,8 +506,9 @@ in ``signoff/pending``.
        sdc, constrained, exceptions, goals
      - passed
    * - design, bench, coverage, mutants, equiv, rtl, gatesim, crossings
-     - passed; one mutant survives in control logic and is listed in the
-       README
+     - passed; one mutant survives in control logic, and
+       ``make mutant-proof`` proves it equivalent in the functional mode
+       (``runs/mutant_proof.rst``)
    * - power, ir
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
