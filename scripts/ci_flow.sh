@@ -6,11 +6,12 @@ start=$(date +%s)
 placed=build/flow/results/asap7/tnr/ci/3_place.odb
 failed=()
 
-# Place without the timing- and routability-driven passes and the stage
-# reports, which take most of an hour at this size. The checks below judge
-# constraints, macros, pins and supplies, which these passes do not change.
+# Place without the timing- and routability-driven passes, the detailed
+# placer's improvement pass and the stage reports, which take most of an
+# hour at this size. The checks below judge constraints, macros, pins and
+# supplies, which these passes do not change.
 flow=(--no-print-directory -f flow/flow.mk FLOW_VARIANT=ci
-  FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 SKIP_REPORT_METRICS=1")
+  FLOW_ARGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 ENABLE_DPO=0 SKIP_REPORT_METRICS=1")
 
 stage() {
   echo "ci_flow: $1 ($(( $(date +%s) - start )) s)"
