@@ -53,7 +53,7 @@ this database with the row open.
      - 0.8%
    * - DRC, LVS, routing
      - no error
-     - router 0; DRC clean in 329 of 484
+     - router 0; DRC clean in 422 of 484
        windows; LVS and the routing trace pass
 
 Rebuilding the release
@@ -141,9 +141,10 @@ Open items
        216 um die. ``make check-clock`` fails on it.
    * - DRC coverage
      - the deck judges 97 of the die's 484 windows a run; the whole run
-       and seven seed draws judged 329 on the release's GDS, all clean,
-       and 155 windows have not been judged on this layout
-       (``runs/drc_coverage_release.rst``)
+       and 22 seed draws judged 422 on the release's GDS, all clean, and
+       62 windows have not been judged, 41 of them wholly over an SRAM
+       macro, where the draws seldom reach (``runs/drc_coverage_release.rst``,
+       a tool row in ``signoff/pending``)
    * - ECO routing
      - ``make flow-eco`` repairs a routed layout, but its routing has not
        completed on this machine's memory. The release needed no ECO.

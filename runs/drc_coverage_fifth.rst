@@ -63,3 +63,9 @@ by draws takes about twenty more; this is open.
 First draws of seeds 10 and 18 were stopped part-way, to keep memory for
 a detailed routing run beside them, and are not counted; seed 10 was then
 drawn again in full.
+
+This count placed each clip by the centre of its layers, which puts clips
+by the die's edges and the macros on a neighbouring window. The release's
+draws, counted again by their vias (``runs/drc_coverage_release.rst``),
+showed the method both missing windows and listing a few that no draw had
+judged, so 317 is a figure of that method alone.

@@ -2,14 +2,14 @@ DRC draws on release 1.0
 ========================
 
 Sign-off's ``drc`` check runs the flow's KLayout deck on 97 of the die's 484
-windows of about 10 um, drawn at random, and ``--seed`` draws others. The
-draws below ran on the release run's GDS (``runs/release_run.rst``, SHA-256
+windows of about 10 um, and ``--seed`` draws others. The draws below ran on
+the release run's GDS (``runs/release_run.rst``, SHA-256
 ``9be3327d...6e5910``) as::
 
    signoff run signoff/tnr.toml --only drc --seed SEED -j THREADS --out FOLDER
 
-``scripts/drc_windows.py`` placed each run's window clips on the die's
-22 x 22 grid, counted their union and wrote it to
+``scripts/drc_windows.py`` places each run's window clips on the die's
+22 x 22 grid, counts their union, draws the grid and writes the union to
 ``runs/drc_windows_release.txt``::
 
    $PYTHON_EXE scripts/drc_windows.py 216.162 484 --write runs/drc_windows_release.txt FOLDER...
@@ -17,60 +17,212 @@ draws below ran on the release run's GDS (``runs/release_run.rst``, SHA-256
 A later count adds new draws to that list without the run folders, by
 naming the list among them.
 
+How a clip is placed
+--------------------
+
+A clip holds its window's shapes and the cells that cross the window's
+edges. Its vias (V1 to V6) reach about 0.6 um past the window on each side,
+while metal and device layers may reach a neighbouring window or more. The
+script takes the grid window that the clip's vias overlap most, and stops if
+a clip has no via or if its vias span more than a window and 2 um. Every
+draw below put its 97 clips on 97 different windows.
+
+Release 1.0's first count (329 windows after the whole run and seven seed
+draws) took the centre of every layer under 30 um instead. Rails and cells
+reaching past the window pulled clips by the die's edges and the macros onto
+a neighbour. For the same eight draws the vias give 359 windows: 19 in the
+die's west column, where the first count had 5, and 33 windows that it
+missed. Three windows of its list, (1, 17), (13, 1) and (21, 20), had not
+been judged by those draws; later draws below judged all three. The fifth
+pass's count (``runs/drc_coverage_fifth.rst``) used the centres too, and its
+folders are gone, so it cannot be counted again.
+
+Draws
+-----
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 24 36
+   :widths: 34 12 26 28
 
    * - draw
      - result
      - wall time
-     - windows on the grid
+     - windows not judged before
    * - the whole release run (default seed)
      - pass, 0
      - part of the whole run, ``-j 12``
      - 97
-   * - the ``--release`` run (default seed)
-     - pass, 0
-     - part of that run, ``-j 8``
-     - 97
    * - seed 11
      - pass, 0
      - 2,819 s, ``-j 4``
-     - 91
+     - 71
    * - seed 12
      - pass, 0
      - 2,394 s, ``-j 4``
-     - 97
+     - 53
    * - seed 13
      - pass, 0
      - 1,781 s, ``-j 4``
-     - 95
+     - 43
    * - seed 14
      - pass, 0
      - 2,423 s, ``-j 4``
-     - 93
+     - 33
    * - seed 15
      - pass, 0
      - 1,729 s, ``-j 4``
-     - 95
+     - 22
    * - seed 18
      - pass, 0
      - 1,586 s, ``-j 4``
-     - 94
+     - 26
    * - seed 19
      - pass, 0
      - 2,109 s, ``-j 3``
-     - 95
+     - 14
+   * - seed 20
+     - pass, 0
+     - 1,949 s, ``-j 5``
+     - 5
+   * - seed 21
+     - pass, 0
+     - 1,925 s, ``-j 5``
+     - 6
+   * - seed 22
+     - pass, 0
+     - 1,987 s, ``-j 5``
+     - 9
+   * - seed 23
+     - pass, 0
+     - 1,853 s, ``-j 5``
+     - 7
+   * - seed 24
+     - pass, 0
+     - 1,827 s, ``-j 5``
+     - 8
+   * - seed 25
+     - pass, 0
+     - 1,867 s, ``-j 5``
+     - 4
+   * - seed 26
+     - pass, 0
+     - 1,819 s, ``-j 5``
+     - 6
+   * - seed 27
+     - pass, 0
+     - 1,878 s, ``-j 5``
+     - 4
+   * - seed 28
+     - pass, 0
+     - 1,783 s, ``-j 5``
+     - 4
+   * - seed 29
+     - pass, 0
+     - 2,029 s, ``-j 5``
+     - 3
+   * - seed 30
+     - pass, 0
+     - 2,010 s, ``-j 5``
+     - 1
+   * - seed 31
+     - pass, 0
+     - 1,947 s, ``-j 5``
+     - 0
+   * - seed 32
+     - pass, 0
+     - 1,862 s, ``-j 5``
+     - 3
+   * - seed 33
+     - pass, 0
+     - 1,936 s, ``-j 5``
+     - 1
+   * - seed 34
+     - pass, 0
+     - 1,898 s, ``-j 5``
+     - 2
 
-The whole run and seven seed draws judged **329 of the 484 windows (68.0%)** on the release's GDS, every one clean of the rules that sign-off judges. 155 windows have not been judged on this layout, and release 1.0 lists them as open.
+The ``--release`` run (default seed, ``-j 8``) drew the same 97 windows as
+the whole run and passed. Seeds 11 to 19 ran beside other work on 3 or 4
+threads, seeds 20 to 34 three at a time on 5 threads each.
 
-The whole run and the ``--release`` run, both on the default seed, drew
-the same 97 windows. Where two clips of one draw
-fall in one grid window, the count takes them once, so the union may
-undercount. The draws ran beside other work, on 3 or 4 threads, which is
-why they took 26 to 47 minutes each against about 25 minutes on 6 idle
-cores.
+Result
+------
 
-The fifth pass's eight draws (``runs/drc_coverage_fifth.rst``) judged 317
-windows on a layout that the release reproduces in every recorded figure,
-all clean. Their window lists were not kept, so they are not counted here.
+**422 of the 484 windows (87.2%) were judged on the release's GDS, every
+one clean** of the rules that sign-off judges. The grid, north up, with
+``#`` for a judged window::
+
+   21 ############.##.######
+   20 ######################
+   19 ######################
+   18 ######################
+   17 ###.##################
+   16 ###.##################
+   15 ###.###############.##
+   14 ###.###############.##
+   13 ###.##############..##
+   12 ######################
+   11 ###.###############.##
+   10 ###.###############.##
+    9 ###.##################
+    8 ###.###############.##
+    7 ##..#####.#.#######.##
+    6 ###.#####.##.######.##
+    5 ###.#####.#########.##
+    4 ###.#####.##.######..#
+    3 ###.#####.#..######...
+    2 ###.#####.##.######...
+    1 ..#######.##.######...
+    0 #..######.##.#####...#
+      0123456789012345678901
+
+.. list-table:: The 62 windows not judged
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - where
+     - windows
+     - which (column, row)
+   * - wholly over an SRAM macro
+     - 41
+     - the luma columns 3 and 19, the chroma columns 9 and 12
+   * - partly over a macro
+     - 13
+     - (2, 0), (2, 7), (3, 17), (11, 3), (11, 7), (18, 0), (18, 13),
+       (19, 0), (20, 0) to (20, 4)
+   * - beside no macro, at the die's edge
+     - 8
+     - (0, 1), (1, 0), (1, 1), (12, 21), (15, 21), (21, 1) to (21, 3)
+
+The draws do not reach these windows. A draw of 97 windows from 484 at
+random would leave about 3 windows undrawn after 23 draws; the last ten
+draws added 4, 6, 4, 4, 3, 1, 0, 3, 1 and 2 windows. Of the die's 48
+windows that lie wholly over a macro, 7 were drawn in 23 draws, about once
+in 150 draws a window against once in 5 for the rest, so the draws favour
+windows with standard cells. Drawing on until every window has been judged
+would take hundreds of runs of half an hour.
+
+Stand-ins for the windows left
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - the router's own check of the whole die, at the end of detailed
+       routing (release run)
+     - 0 violations on every routing layer. It holds the wires, vias and
+       pins to the technology LEF's rules, not to the KLayout deck.
+   * - the platform's KLayout deck over the whole GDS, one run::
+
+          klayout -b -rd in_gds=6_final.gds -rd report_file=6_drc.lyrdb \
+            -r $FLOW_HOME/platforms/asap7/drc/asap7.lydrc
+     - not completed: stopped after 2 h 19 min, still at line 186 of the
+       deck's 561 (a gate rule, one step of over 78 min), on one thread and
+       grown to 17.5 GB. It gave no result, and it took the memory that
+       the ECO's routing needed (``runs/eco_release.rst``).
+
+Whole-die DRC coverage stays open in ``signoff/pending`` (row
+``drc-coverage``) with the figure above.

@@ -6,12 +6,21 @@ import sys
 
 import klayout.db as db
 
-# Read each run's window clips and place their centres on the die's grid of
-# windows
-SPAN_UM = 30.0
+# Read each run's window clips and place each on the die's grid of windows.
+# The vias V1 to V6 are cut to the window and the cells that reach across
+# its edge, about 0.6 um on each side, while metal and device layers may
+# reach further; the clip's window is the grid window that its vias overlap
+# most.
+VIA_LAYERS = {(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)}
+EDGE_UM = 1.0
 
 
-def windows(folder, pitch):
+def grid_index(low, high, pitch, side):
+    overlaps = [(min(high, (index + 1) * pitch) - max(low, index * pitch), index) for index in range(side)]
+    return max(overlaps)[1]
+
+
+def windows(folder, pitch, side):
     found = set()
     paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     if not paths:
@@ -19,17 +28,20 @@ def windows(folder, pitch):
     for path in paths:
         layout = db.Layout()
         layout.read(path)
-        # Take the layers that the clip cuts to its window, leaving out the
-        # rows' rails, the straps and the die boundary, which run across it
         box = db.DBox()
         top = layout.top_cell()
         for layer in layout.layer_indexes():
-            extent = top.dbbox_per_layer(layer)
-            if not extent.empty() and max(extent.width(), extent.height()) < SPAN_UM:
-                box += extent
+            info = layout.get_info(layer)
+            if (info.layer, info.datatype) in VIA_LAYERS:
+                extent = top.dbbox_per_layer(layer)
+                if not extent.empty():
+                    box += extent
         if box.empty():
-            sys.exit(f"drc_windows: nothing cut to a window in {path}")
-        found.add((int(box.center().x // pitch), int(box.center().y // pitch)))
+            sys.exit(f"drc_windows: no via in {path}")
+        if max(box.width(), box.height()) > pitch + 2 * EDGE_UM:
+            sys.exit(f"drc_windows: the vias of {path} span {box.width():.2f} x {box.height():.2f} um, "
+                     f"more than one window of {pitch:.3f} um")
+        found.add((grid_index(box.left, box.right, pitch, side), grid_index(box.bottom, box.top, pitch, side)))
     return found, len(paths)
 
 
@@ -70,10 +82,17 @@ def main():
             judged = listed(source, side)
             print(f"drc_windows: {source}: {len(judged)} windows listed")
         else:
-            judged, clips = windows(source, pitch)
+            judged, clips = windows(source, pitch, side)
             print(f"drc_windows: {source}: {clips} clips on {len(judged)} windows of the grid")
+            if len(judged) != clips:
+                sys.exit(f"drc_windows: FAIL {clips - len(judged)} clips of {source} share a window")
+        print(f"drc_windows: {source}: {len(judged - union)} windows not judged before")
         union |= judged
     print(f"drc_windows: {len(union)} of {total} windows judged in all ({100.0 * len(union) / total:.1f}%)")
+
+    # Draw the grid, north up: # judged, . not judged
+    for row in range(side - 1, -1, -1):
+        print(f"drc_windows: {row:3d} " + "".join("#" if (column, row) in union else "." for column in range(side)))
 
     # Write the union for a later count
     if out:
