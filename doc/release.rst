@@ -147,7 +147,9 @@ Open items
        a tool row in ``signoff/pending``)
    * - ECO routing
      - ``make flow-eco`` repairs a routed layout, but its routing has not
-       completed on this machine's memory. The release needed no ECO.
+       completed: on the release's layout the router marked over 1.26
+       million violations by 30% of its first pass, and was stopped
+       (``runs/eco_release.rst``). The release needed no ECO.
 
 Known weaknesses
 ----------------
