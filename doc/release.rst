@@ -155,7 +155,9 @@ Known weaknesses
 ----------------
 
 * The mutant that inverts ``frame_start`` in the load of the write-back's
-  ``row_step`` survives, since the register reloads before its first use.
+  ``row_step`` survives the bench, since the register reloads before its
+  first use; ``make mutant-proof`` proves it equivalent in the functional
+  mode (``runs/mutant_proof.rst``).
 * The ``tnr_banks`` assertions fire in the Icarus reset simulation while the
   reset is still unknown, in its first three edges.
 * The bench's SRAM models judge reads of unwritten words only from the end
