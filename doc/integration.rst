@@ -513,8 +513,8 @@ in ``signoff/pending``.
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
      - passed. The deck judges 97 of the die's 484 windows a run. On the release's
-       GDS the whole run and 22 seed draws judged 422 of them, all
-       clean (``runs/drc_coverage_release.rst``); 62 are open, 41 of them
+       GDS the whole run and 28 seed draws judged 427 of them, all
+       clean (``runs/drc_coverage_release.rst``); 57 are open, 37 of them
        wholly over an SRAM macro, where the draws seldom reach.
        LVS traces the metal to the cells' pins, since the kit has no LVS
        deck

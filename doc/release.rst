@@ -53,7 +53,7 @@ this database with the row open.
      - 0.8%
    * - DRC, LVS, routing
      - no error
-     - router 0; DRC clean in 422 of 484
+     - router 0; DRC clean in 427 of 484
        windows; LVS and the routing trace pass
 
 Rebuilding the release
@@ -141,8 +141,8 @@ Open items
        216 um die. ``make check-clock`` fails on it.
    * - DRC coverage
      - the deck judges 97 of the die's 484 windows a run; the whole run
-       and 22 seed draws judged 422 on the release's GDS, all clean, and
-       62 windows have not been judged, 41 of them wholly over an SRAM
+       and 28 seed draws judged 427 on the release's GDS, all clean, and
+       57 windows have not been judged, 37 of them wholly over an SRAM
        macro, where the draws seldom reach (``runs/drc_coverage_release.rst``,
        a tool row in ``signoff/pending``)
    * - ECO routing

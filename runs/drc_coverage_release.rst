@@ -140,15 +140,39 @@ Draws
      - pass, 0
      - 1,898 s, ``-j 5``
      - 2
+   * - seed 35
+     - pass, 0
+     - 1,574 s, ``-j 5``
+     - 2
+   * - seed 36
+     - pass, 0
+     - 1,594 s, ``-j 5``
+     - 3
+   * - seed 37
+     - pass, 0
+     - 1,617 s, ``-j 5``
+     - 0
+   * - seed 38
+     - pass, 0
+     - 1,664 s, ``-j 5``
+     - 0
+   * - seed 39
+     - pass, 0
+     - 1,578 s, ``-j 5``
+     - 0
+   * - seed 40
+     - pass, 0
+     - 1,611 s, ``-j 5``
+     - 0
 
 The ``--release`` run (default seed, ``-j 8``) drew the same 97 windows as
 the whole run and passed. Seeds 11 to 19 ran beside other work on 3 or 4
-threads, seeds 20 to 34 three at a time on 5 threads each.
+threads, seeds 20 to 40 three at a time on 5 threads each.
 
 Result
 ------
 
-**422 of the 484 windows (87.2%) were judged on the release's GDS, every
+**427 of the 484 windows (88.2%) were judged on the release's GDS, every
 one clean** of the rules that sign-off judges. The grid, north up, with
 ``#`` for a judged window::
 
@@ -158,25 +182,25 @@ one clean** of the rules that sign-off judges. The grid, north up, with
    18 ######################
    17 ###.##################
    16 ###.##################
-   15 ###.###############.##
+   15 ###.##################
    14 ###.###############.##
    13 ###.##############..##
    12 ######################
    11 ###.###############.##
    10 ###.###############.##
     9 ###.##################
-    8 ###.###############.##
-    7 ##..#####.#.#######.##
+    8 ###################.##
+    7 ##..#####.#########.##
     6 ###.#####.##.######.##
     5 ###.#####.#########.##
     4 ###.#####.##.######..#
-    3 ###.#####.#..######...
+    3 ###.#####.#.#######...
     2 ###.#####.##.######...
-    1 ..#######.##.######...
+    1 ..##########.######...
     0 #..######.##.#####...#
       0123456789012345678901
 
-.. list-table:: The 62 windows not judged
+.. list-table:: The 57 windows not judged
    :header-rows: 1
    :widths: 40 12 48
 
@@ -184,21 +208,21 @@ one clean** of the rules that sign-off judges. The grid, north up, with
      - windows
      - which (column, row)
    * - wholly over an SRAM macro
-     - 41
+     - 37
      - the luma columns 3 and 19, the chroma columns 9 and 12
    * - partly over a macro
-     - 13
-     - (2, 0), (2, 7), (3, 17), (11, 3), (11, 7), (18, 0), (18, 13),
-       (19, 0), (20, 0) to (20, 4)
+     - 12
+     - (2, 0), (2, 7), (3, 17), (11, 3), (18, 0), (18, 13), (19, 0),
+       (20, 0) to (20, 4)
    * - beside no macro, at the die's edge
      - 8
      - (0, 1), (1, 0), (1, 1), (12, 21), (15, 21), (21, 1) to (21, 3)
 
 The draws do not reach these windows. A draw of 97 windows from 484 at
-random would leave about 3 windows undrawn after 23 draws; the last ten
-draws added 4, 6, 4, 4, 3, 1, 0, 3, 1 and 2 windows. Of the die's 48
-windows that lie wholly over a macro, 7 were drawn in 23 draws, about once
-in 150 draws a window against once in 5 for the rest, so the draws favour
+random would leave fewer than one window undrawn after 29 draws; the last
+ten draws added 0, 3, 1, 2, 2, 3, 0, 0, 0 and 0 windows. Of the die's 48
+windows that lie wholly over a macro, 11 were drawn in 29 draws, about once
+in 110 draws a window against once in 5 for the rest, so the draws favour
 windows with standard cells. Drawing on until every window has been judged
 would take hundreds of runs of half an hour.
 
