@@ -249,93 +249,20 @@ puts "eco: wiring of $cleared nets cleared"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 progress "incremental global routing"
 
-# Stop ahead of detailed routing when asked. The figures then hold extracted
-# parasitics on unchanged nets and none on new ones.
-if {[info exists ::env(ECO_STOP_BEFORE_DRT)] && $::env(ECO_STOP_BEFORE_DRT)} {
-  set after [figures "after repair, unrouted"]
-  report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
-  report_check_types -max_slew -max_capacitance -violators -digits 3
-  puts "eco: stopped ahead of detailed routing (ECO_STOP_BEFORE_DRT)"
-  exit
-}
-
-# Take the flow's router arguments, but end at the 10th pass. In the
-# rehearsal's routing, every pass after the 6th worked only on the six
-# spacing markers where the luma macros abut.
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
-set flow_args $::env(DETAILED_ROUTE_ARGS)
-set end_index [lsearch -exact $flow_args -droute_end_iter]
-if {$end_index >= 0} {
-  set flow_args [lreplace $flow_args $end_index [expr {$end_index + 1}]]
-}
-lappend route_args {*}$flow_args -droute_end_iter 10
-set_thread_count $::env(ECO_ROUTE_THREADS)
-
-# Route in detail. The router can stop on a pin without access (DRT-1231)
-# on a net that the ECO left alone: clear that net's wiring too and route
-# again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
-    error "eco: detailed routing failed ($message) on attempt $attempt"
-  }
-  set cleared 0
-  foreach {line pin} $pins {
-    if {[string match PIN/* $pin]} {
-      set net [[$block findBTerm [string range $pin 4 end]] getNet]
-    } else {
-      set cut [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
-    }
-    incr cleared [clear_wire $net]
-  }
-  puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, wiring of $cleared more nets cleared"
-}
-unset route_log
-progress "detailed routing"
-
-# Repair antennas as the route stage does
-for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
-if {![design_is_routed]} {
-  error "eco: unrouted nets remain"
-}
-set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
-set drc_count [regexp -all {violation type:} [read $drc_file]]
-close $drc_file
-puts "eco: $drc_count routing violations left"
-progress "antenna repair"
-
-# Fill, connect the new cells' supplies and write the layout
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-progress "fill and writing"
-
-# Extract the routed layout again
-extract $::env(OBJECTS_DIR)/6_0_eco_after.spef
-progress "extraction after"
-
-# Report after
-set after [figures after]
+# Write the repaired placement with its guides. Detailed routing runs in
+# a session of its own (flow/eco_route.tcl), which holds no parasitics or
+# timing graph: in this session the router outgrew the machine's memory.
+set after [figures "after repair, unrouted"]
 report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
 report_checks -path_delay min -corner fast -digits 1
-report_check_types -max_slew -max_capacitance -violators -digits 3
-puts "eco: figure                  before     after"
+puts "eco: figure                  before     after repair, unrouted"
 foreach label {"setup at slow (ps)" "hold at fast (ps)"} old [lrange $before 0 1] new [lrange $after 0 1] {
   puts [format "eco: %-20s %9.1f %9.1f" $label $old $new]
 }
 foreach label {"slew violations" "cap violations"} old [lrange $before 2 3] new [lrange $after 2 3] {
   puts [format "eco: %-20s %9d %9d" $label $old $new]
 }
-puts "eco: cells added $added, resized $resized, removed $removed; routing violations $drc_count"
-progress "reports after"
+puts "eco: cells added $added, resized $resized, removed $removed, moved $moved; wiring of $cleared nets cleared"
+write_db $::env(RESULTS_DIR)/6_0_eco_grt.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_0_eco_grt.sdc
+progress "writing"

@@ -29,9 +29,10 @@ FLOW_DONT_USE_SYNTH = $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
 FLOW_CORES = 4
 FLOW_ROUTE_CORES = 8
 
-# The ECO's router starts with the whole layout's wiring in memory, and on
-# 8 threads grew past 39 GB within a fifth of the die
-FLOW_ECO_ROUTE_CORES = 6
+# The ECO routes in a session of its own, as the route stage does. Beside
+# the repair's timing graph and parasitics, its router grew past 43 GB on 6
+# threads.
+FLOW_ECO_ROUTE_CORES = 8
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -49,7 +50,7 @@ FLOW_INPUTS_PLACE = flow/place.mk flow/post_global_place.tcl flow/clock_gates.tc
 FLOW_INPUTS_CTS = flow/cts.mk flow/pre_cts.tcl flow/clusters.tcl flow/post_cts.tcl flow/scan_stitch.tcl
 FLOW_INPUTS_ROUTE = flow/route.mk flow/pre_grt.tcl
 FLOW_INPUTS_FINAL = flow/layer_rc.tcl
-FLOW_INPUTS_ECO = flow/eco.tcl
+FLOW_INPUTS_ECO = flow/eco.tcl flow/eco_route.tcl
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
 # reruns on a change of content and never on a date alone.
@@ -122,18 +123,27 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-gds
 
 # Timing ECO on the final layout, as a variant of its own that the flow's
-# final report and stream then finish. The ECO stands in for the fill step
-# (6_1_fill.odb). It never remakes the variant's 6_final.odb: on a layout
-# older than its stamps, that would start the flow again from synthesis.
-# ECO_STOP_BEFORE_DRT=1 ends it ahead of detailed routing, and the stage
-# then fails, since no layout was written.
+# final report and stream then finish. The repair session writes the
+# repaired placement with its guides (6_0_eco_grt.odb), and a second session
+# routes it in detail and fills it (flow/eco_route.tcl). The ECO stands in
+# for the fill step (6_1_fill.odb). It never remakes the variant's
+# 6_final.odb: on a layout older than its stamps, that would start the flow
+# again from synthesis. ECO_STOP_BEFORE_DRT=1 ends it ahead of detailed
+# routing, and the stage then fails, since no layout was written.
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_STAMPS)/eco.sha
 	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
 	  { echo "flow: no final layout in $(FLOW_RESULTS); run make flow-final first"; exit 1; }
-	rm -f $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/6_1_fill.sdc
+	rm -f $(FLOW_ECO_RESULTS)/6_0_eco_grt.odb $(FLOW_ECO_RESULTS)/6_1_fill.odb $(FLOW_ECO_RESULTS)/6_1_fill.sdc
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	@test -s $(FLOW_ECO_RESULTS)/6_0_eco_grt.odb -a -s $(FLOW_ECO_RESULTS)/6_0_eco_grt.sdc || \
+	  { echo "flow: the ECO wrote no 6_0_eco_grt.odb and .sdc in $(FLOW_ECO_RESULTS)"; exit 1; }
+	@test -z "$(ECO_STOP_BEFORE_DRT)" -o "$(ECO_STOP_BEFORE_DRT)" = 0 || \
+	  { echo "flow: the ECO stopped ahead of detailed routing (ECO_STOP_BEFORE_DRT)"; exit 1; }
+	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_ECO_ROUTE_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	@test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb -a -s $(FLOW_ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow: the ECO wrote no 6_1_fill.odb and .sdc in $(FLOW_ECO_RESULTS)"; exit 1; }
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc

@@ -1,0 +1,94 @@
+# Detailed routing of the timing ECO
+
+set block_start [clock seconds]
+
+# Print a step's wall time and the session's peak memory so far
+proc progress {step} {
+  global block_start
+  set status [open /proc/self/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] -> peak
+  close $status
+  puts [format "eco_route: %s done at %d s, peak memory %.2f GB" \
+    $step [expr {[clock seconds] - $block_start}] [expr {$peak / 1048576.0}]]
+}
+
+# Destroy a net's detailed wiring, keeping its guides
+proc clear_wire {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Read the repaired placement and its guides
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco_grt.odb 6_0_eco_grt.sdc
+if {![grt::have_routes]} {
+  error "eco_route: 6_0_eco_grt.odb holds no global routes"
+}
+set block [ord::get_db_block]
+progress "reading"
+
+# Take the flow's router arguments, but end at the 10th pass. In the
+# rehearsal's routing, every pass after the 6th worked only on the six
+# spacing markers where the luma macros abut.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set flow_args $::env(DETAILED_ROUTE_ARGS)
+set end_index [lsearch -exact $flow_args -droute_end_iter]
+if {$end_index >= 0} {
+  set flow_args [lreplace $flow_args $end_index [expr {$end_index + 1}]]
+}
+lappend route_args {*}$flow_args -droute_end_iter 10
+set_thread_count $::env(ECO_ROUTE_THREADS)
+
+# Route in detail. The router can stop on a pin without access (DRT-1231)
+# on a net that the ECO left alone: clear that net's wiring too and route
+# again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {$message ne "DRT-1231" || [llength $pins] == 0 || $attempt == 3} {
+    error "eco_route: detailed routing failed ($message) on attempt $attempt"
+  }
+  set cleared 0
+  foreach {line pin} $pins {
+    if {[string match PIN/* $pin]} {
+      set net [[$block findBTerm [string range $pin 4 end]] getNet]
+    } else {
+      set cut [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+    }
+    incr cleared [clear_wire $net]
+  }
+  puts "eco_route: DRT-1231 on [expr {[llength $pins] / 2}] pins, wiring of $cleared more nets cleared"
+}
+unset route_log
+progress "detailed routing"
+
+# Repair antennas as the route stage does
+for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log
+if {![design_is_routed]} {
+  error "eco_route: unrouted nets remain"
+}
+set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+set drc_count [regexp -all {violation type:} [read $drc_file]]
+close $drc_file
+puts "eco_route: $drc_count routing violations left"
+progress "antenna repair"
+
+# Fill, connect the new cells' supplies and write the layout
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+progress "fill and writing"
