@@ -31,6 +31,25 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 progress "reading"
 
+# Keep the wiring of every net that the ECO left alone. The database holds
+# the first routing's guides for every net, and from them the router would
+# route the whole die again over the wires that stand: drop the guides of
+# each wired net, so that only the ECO's new and cleared nets are routed.
+set kept 0
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } elseif {[llength [$net getGuides]] > 0} {
+    incr open_nets
+  }
+}
+puts "eco_route: guides of $kept wired nets dropped, $open_nets nets to route"
+
 # Take the flow's router arguments, but end at the 10th pass. In the
 # rehearsal's routing, every pass after the 6th worked only on the six
 # spacing markers where the luma macros abut.
