@@ -239,6 +239,9 @@ Stand-ins for the windows left
        routing (release run)
      - 0 violations on every routing layer. It holds the wires, vias and
        pins to the technology LEF's rules, not to the KLayout deck.
+   * - the platform's KLayout deck on a clip of each of the 57 windows
+       (``scripts/drc_clips.py``)
+     - all 57 clean (``runs/drc_clips_release.rst``)
    * - the platform's KLayout deck over the whole GDS, one run::
 
           klayout -b -rd in_gds=6_final.gds -rd report_file=6_drc.lyrdb \
