@@ -142,14 +142,20 @@ Open items
    * - DRC coverage
      - the deck judges 97 of the die's 484 windows a run; the whole run
        and 28 seed draws judged 427 on the release's GDS, all clean, and
-       57 windows have not been judged, 37 of them wholly over an SRAM
-       macro, where the draws seldom reach (``runs/drc_coverage_release.rst``,
-       a tool row in ``signoff/pending``)
+       57 windows have not been judged by sign-off, 37 of them wholly over
+       an SRAM macro, where the draws seldom reach
+       (``runs/drc_coverage_release.rst``, a tool row in
+       ``signoff/pending``). The project's stand-in, the platform's deck on
+       a clip of each of the 57, found them all clean
+       (``runs/drc_clips_release.rst``).
    * - ECO routing
-     - ``make flow-eco`` repairs a routed layout, but its routing has not
-       completed: on the release's layout the router marked over 1.26
-       million violations by 30% of its first pass, and was stopped
-       (``runs/eco_release.rst``). The release needed no ECO.
+     - ``make flow-eco`` repairs a routed layout and routes the whole die
+       again. On the release's layout it ran in 2 h 13 min to a clean
+       route, but sign-off read -6.4 ps of setup at SS against the
+       release's +5.0 ps: routing everything again undoes the repair's
+       gain. Routing only the ECO's nets among the standing wires marked
+       over 1.26 million violations (``runs/eco_release.rst``). The release
+       needed no ECO.
 
 Known weaknesses
 ----------------

@@ -133,7 +133,8 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # for the fill step (6_1_fill.odb). It never remakes the variant's
 # 6_final.odb: on a layout older than its stamps, that would start the flow
 # again from synthesis. ECO_STOP_BEFORE_DRT=1 ends it ahead of detailed
-# routing, and the stage then fails, since no layout was written.
+# routing, and the stage then fails, since no layout was written. The
+# variant takes the base's synthesis, which sign-off reads with its layout.
 $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_STAMPS)/eco.sha
 	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
 	  { echo "flow: no final layout in $(FLOW_RESULTS); run make flow-final first"; exit 1; }
@@ -151,6 +152,7 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_STAMPS)/eco.sha
 	@test -s $(FLOW_ECO_RESULTS)/6_1_fill.odb -a -s $(FLOW_ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "flow: the ECO wrote no 6_1_fill.odb and .sdc in $(FLOW_ECO_RESULTS)"; exit 1; }
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/1_2_yosys.v
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_ROUTE_CORES) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
 

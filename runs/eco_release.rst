@@ -4,7 +4,7 @@ ECO trial on release 1.0
 The release met every bar without an ECO. To prove the scripted ECO stage,
 ``make flow-eco`` ran on the release run's routed database (variant
 ``base``, ``runs/release_run.rst``) into the variant ``base_eco``, with the
-stage of branch ``eco-split``: the repair in one session
+two-session stage: the repair in one session
 (``flow/eco.tcl``), detailed routing and fill in a second
 (``flow/eco_route.tcl``, 8 threads), since in one session the router had
 outgrown the machine's memory. The flow's margins (30 ps of setup, 10 ps of
@@ -35,8 +35,8 @@ added 236 cells and resized 3, legalized with the other 100,123 cells
 locked, and cleared the wiring of 235 nets. The session took 397 to
 482 s and at most 3.84 GB in its three runs.
 
-Routing session
----------------
+Incremental routing
+-------------------
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +65,118 @@ before it was stopped. Candidates are the standing wires as the router reads
 them in a fresh session (their vias and the tree's non-default rules) and
 the fill that the repair session removed.
 
+Small-block trial
+-----------------
+
+``scripts/eco_trial`` repeats the routing session on the platform's ``gcd``
+(430 wired nets): one buffer, legalized alone, then detailed routing in a
+fresh session among the standing wires, for five passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - guides
+     - violations after each pass
+     - what was marked
+   * - dropped for every wired net (``ECO_TRIAL_DROP=1``)
+     - 4, 4, 4, 4, 4
+     - four M1 spacing markers on ``clknet_0_clk``, the clock root that
+       carries the tree's non-default rule, two of them against the pins
+       of the leaf buffers that it drives
+   * - kept (``ECO_TRIAL_DROP=0``)
+     - 4, 4, 4, 0
+     - the same four, cleared at the fourth pass by routing the root again
+
+The first routing of ``gcd`` ended with no violation, so a fresh session
+reads standing wiring that the router had left clean as breaking its rules
+on the non-default net. On the release's layout, where the marks ran past a
+million, most of the printed markers lay on scan enable leaf nets, which
+carry no non-default rule; the cause there stays open.
+
+Full routing
+------------
+
+The stage now routes the ECO in full by default (``FLOW_ECO_ROUTE_MODE =
+full`` in ``flow/flow.mk``): the routing session clears the wiring of every
+signal net and routes the whole die from the guides, the first routing's
+for the nets that the ECO left alone and the incremental global route's for
+the others. ``ECO_ROUTE_MODE=incremental`` keeps the old way.
+
+``make flow-eco`` ran so on the release run's database (commit
+``e231a89``), beside the DRC stand-in of ``runs/drc_clips_release.rst`` on
+3 threads and the small trials above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - step
+     - wall time
+     - peak memory
+     - figures
+   * - repair session (``flow/eco.tcl``)
+     - 8 min 27 s
+     - 3.84 GB
+     - 236 cells added, 3 resized; setup +35.5 ps, hold +10.0 ps with the
+       new nets unrouted
+   * - routing session (``flow/eco_route.tcl``, 8 threads)
+     - 1 h 50 min 33 s
+     - 36.22 GB
+     - wiring of 101,008 nets cleared; 25,857, 2,834, 1,555, 36, 2, 2 and
+       0 violations in seven passes; 0 antenna violations
+   * - final report and GDS
+     - 13 min 26 s
+     - 3.9 GB
+     - the flow's report: setup -6.37 ps at slow
+   * - ``make flow-eco`` in all
+     - 2 h 12 min 46 s
+     -
+     - exit 0
+
+Sign-off on the ECO's layout (``signoff run signoff/tnr.toml -D
+variant=base_eco -j 12``, 56 min 29 s) gave **SIGNOFF FAIL**: 28 checks
+passed, ``slack`` failed on one endpoint of 32,560 at SS in mode func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.0
+     - ECO, repair's estimate
+     - ECO, signed off
+   * - setup at SS, mode func (ps)
+     - +5.0
+     - +35.5
+     - -6.4
+   * - hold at FF, both modes (ps)
+     - +2.8
+     - +10.0
+     - +8.8
+
+The worst setup path is the release's own, ``front.u_banks/read_ptr[0]``
+to ``front.u_banks/g_luma[6].wdata[3]``. Two causes add up. The repair
+times the nets that it makes with no parasitics at all (EST-0027), so its
++35.5 ps is optimistic on every path that it buffered. And routing the
+whole die again moves wires on paths that the repair left alone. Hold
+gained 6.0 ps from the repair's buffers; setup lost 11.4 ps against the
+layout that the ECO started from.
+
 Result
 ------
 
-No ECO layout was written, and ``make flow-eco`` has not completed on this
-machine. The ``eco-split`` branch holds the two-session stage and the guide
-change; it is not merged. The release's layout needed no ECO.
+``make flow-eco`` now runs to a routed, streamed layout, which passes every
+sign-off check but ``slack``. It does not hold the repair's gains: routing
+the whole die again undoes them, so the stage cannot close timing on this
+block. An ECO that keeps the standing wiring is needed, and in incremental
+mode the router marks over a million violations for reasons not found.
+Three tests narrowed them. Dropping the kept nets' guides left the count
+the same on the release (runs two and three). On ``gcd`` the incremental
+mode works, with four markers on the root clock net's non-default rule.
+The router's markers that the database keeps (categories ``DRC - iter N``,
+written by ``-drc_report_iter_step``) changed nothing on ``gcd`` either. The next approach
+is the one that holds wiring without the incremental mode: the kept nets
+made special in a scratch session from the DEF, the changed nets routed
+there, and their wiring spliced back into the database. The stage stays
+open, and the release's layout needed no ECO.

@@ -165,8 +165,8 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,266 routed
      - release_run.rst
-   * - base_eco, ECO trial on the release run's layout, branch
-       ``eco-split``; repair done, routing stopped
+   * - base_eco, ECO trial on the release run's layout, incremental
+       routing; repair done, routing stopped
      - ECO repair, extracted, new nets unrouted
      - +35.5
      - 0
@@ -174,6 +174,16 @@ for routing. The record of each run is in the file named in the last column.
      - not run
      - not run; over 1.26 million router marks at 30% of its first pass
      - not measured
+     - eco_release.rst
+   * - base_eco, ECO on the release run's layout, full routing, commit
+       e231a89
+     - sign-off
+     - -6.4
+     - -6.4
+     - +8.8
+     - not reported
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,289 routed
      - eco_release.rst
    * - abc_area, RTL 72bc37b
      - placed
