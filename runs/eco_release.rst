@@ -156,12 +156,13 @@ passed, ``slack`` failed on one endpoint of 32,560 at SS in mode func.
      - +8.8
 
 The worst setup path is the release's own, ``front.u_banks/read_ptr[0]``
-to ``front.u_banks/g_luma[6].wdata[3]``. Two causes add up. The repair
-times the nets that it makes with no parasitics at all (EST-0027), so its
-+35.5 ps is optimistic on every path that it buffered. And routing the
-whole die again moves wires on paths that the repair left alone. Hold
-gained 6.0 ps from the repair's buffers; setup lost 11.4 ps against the
-layout that the ECO started from.
+to ``front.u_banks/g_luma[6].wdata[3]``. Two causes can add up, and which
+one set this path was not traced. The repair times the nets that it makes
+with no parasitics at all (EST-0027), so its +35.5 ps is optimistic on
+every path that it buffered. And routing the whole die again moves wires
+on paths that the repair left alone. Hold gained 6.0 ps from the repair's
+buffers; setup lost 11.4 ps against the layout that the ECO started
+from.
 
 Result
 ------
