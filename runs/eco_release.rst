@@ -94,6 +94,39 @@ on the non-default net. On the release's layout, where the marks ran past a
 million, most of the printed markers lay on scan enable leaf nets, which
 carry no non-default rule; the cause there stays open.
 
+One incremental pass
+--------------------
+
+The steps of ``scripts/eco_trial/incremental_pass.tcl`` ran the router's
+first pass alone on this run's repaired placement (``6_0_eco_grt.odb``), with the guides of
+the 101,008 wired nets dropped, on 8 threads and with the machine to
+itself::
+
+   ECO_TRIAL_ODB=.../base_eco/6_0_eco_grt.odb ECO_TRIAL_OUT=DIR \
+     openroad -exit scripts/eco_trial/incremental_pass.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - value
+   * - violations during the pass
+     - 0 at 10% and 20%, 1,263,783 at 30% (as in run three), 2,016,880 at
+       60%, 2,803,450 at 80%, 3,272,936 at 100%
+   * - wall time, peak memory
+     - 27 min 51 s for the pass, 40.4 GB
+   * - after the pass
+     - the router found 808 standing nets broken (``checkConnectivity
+       break``), among them 25 scan enable and clock nets, and stopped with
+       an error before writing its report; it also printed 226 zero-length
+       segments (``bp.y() >= ep.y()``)
+
+The router's incremental pass breaks wiring that it was to keep: nets that
+it did not route lose pieces, which explains marks by the million. On
+``gcd`` the same mode kept every net whole. Why it breaks this block's nets
+was not found.
+
 Full routing
 ------------
 
@@ -171,9 +204,10 @@ Result
 sign-off check but ``slack``. It does not hold the repair's gains: routing
 the whole die again undoes them, so the stage cannot close timing on this
 block. An ECO that keeps the standing wiring is needed, and in incremental
-mode the router marks over a million violations for reasons not found.
-Three tests narrowed them. Dropping the kept nets' guides left the count
-the same on the release (runs two and three). On ``gcd`` the incremental
+mode the router breaks standing nets and marks millions of violations.
+Four tests narrowed them. Dropping the kept nets' guides left the count
+the same on the release (runs two and three), and one pass alone broke 808
+of the nets that it was to keep. On ``gcd`` the incremental
 mode works, with four markers on the root clock net's non-default rule.
 The router's markers that the database keeps (categories ``DRC - iter N``,
 written by ``-drc_report_iter_step``) changed nothing on ``gcd`` either. The next approach
