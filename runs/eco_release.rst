@@ -98,9 +98,9 @@ One incremental pass
 --------------------
 
 The steps of ``scripts/eco_trial/incremental_pass.tcl`` ran the router's
-first pass alone on this run's repaired placement (``6_0_eco_grt.odb``), with the guides of
-the 101,008 wired nets dropped, on 8 threads and with the machine to
-itself::
+first pass alone on this run's repaired placement (``6_0_eco_grt.odb``),
+with the guides of the 101,008 wired nets dropped, on 8 threads and with
+the machine to itself::
 
    ECO_TRIAL_ODB=.../base_eco/6_0_eco_grt.odb ECO_TRIAL_OUT=DIR \
      openroad -exit scripts/eco_trial/incremental_pass.tcl
