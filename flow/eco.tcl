@@ -114,6 +114,24 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 progress "incremental global routing start"
 
+# Estimate every net from its global route, then read the extraction over
+# the estimates. Nets that the repair leaves alone keep their extracted
+# parasitics, and the resizer estimates each net that it makes or changes
+# from the incremental global route. Without the estimates its new nets
+# carried no wire (EST-0027): on release 1.0 the repair then read +35.5 ps
+# where sign-off read -6.4 ps (runs/eco_release.rst).
+estimate_parasitics -global_routing
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco_before.spef
+}
+set overlaid [figures "extraction over the global route"]
+foreach label {setup hold} old [lrange $before 0 1] new [lrange $overlaid 0 1] {
+  if {abs($new - $old) > 0.05} {
+    error "eco: $label reads $new ps with the extraction over the global route, $old ps extracted alone"
+  }
+}
+progress "global route estimates"
+
 # Give each scan_in port that meets an SI pin directly a buffer of its own,
 # placed inside the core beside the port. Layouts stitched before the flow
 # buffered scan_in kept such ports wherever hold repair had put no cell.
@@ -154,14 +172,18 @@ global_connect
 puts "eco: $buffered_ports scan_in ports buffered"
 progress "scan_in port buffers"
 
-# Repair slew and capacitance, then setup and hold, to the flow's margins.
-# Repair reads the extracted parasitics, and the nets that it makes have
-# none (EST-0027), so its own slack is optimistic until the routed layout
-# is extracted again.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Repair slew and capacitance at the limits themselves. This session reads
+# the routed layout's extraction, as sign-off does, so the flow's margins
+# for estimates ahead of routing only add buffers to nets that meet their
+# limits: on release 1.0 a 20% margin put one on the worst path's net and
+# cost it 12 ps (runs/eco_release.rst).
+repair_design -slew_margin 0 -cap_margin 0 -verbose
+figures "after design repair"
 progress "design repair"
 
+# Repair setup, then hold, to the flow's margins
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+figures "after setup repair"
 progress "setup repair"
 
 # Repair hold to the flow's margin. On the fourth pass this extraction read
@@ -252,10 +274,10 @@ progress "incremental global routing"
 # Write the repaired placement with its guides. Detailed routing runs in
 # a session of its own (flow/eco_route.tcl), which holds no parasitics or
 # timing graph: in this session the router outgrew the machine's memory.
-set after [figures "after repair, unrouted"]
+set after [figures "after repair, new nets estimated"]
 report_checks -path_delay max -corner slow -fields {slew cap} -digits 1
 report_checks -path_delay min -corner fast -digits 1
-puts "eco: figure                  before     after repair, unrouted"
+puts "eco: figure                  before     after repair, new nets estimated"
 foreach label {"setup at slow (ps)" "hold at fast (ps)"} old [lrange $before 0 1] new [lrange $after 0 1] {
   puts [format "eco: %-20s %9.1f %9.1f" $label $old $new]
 }
