@@ -10,6 +10,8 @@ namespace eval ::scan_stitch {
   variable crossing {}
   variable grid_dbu 1.0
   variable tile_um 10.0
+  variable sinks_of_net {}
+  variable gated_of_net {}
 }
 
 proc ::scan_stitch::fail {message} {
@@ -530,14 +532,19 @@ proc ::scan_stitch::hilbert {x y} {
 # sinks than a cluster stands for no cluster, so each of its flops is a
 # group of its own
 proc ::scan_stitch::leaf_of {inst} {
+  variable sinks_of_net
   set net [[$inst findITerm CLK] getNet]
-  set sinks 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
+  set name [$net getName]
+  if {![dict exists $sinks_of_net $name]} {
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
     }
+    dict set sinks_of_net $name $sinks
   }
-  if {$sinks > 64} {
+  if {[dict get $sinks_of_net $name] > 64} {
     return [$inst getName]
   }
   return [$net getName]
@@ -546,18 +553,30 @@ proc ::scan_stitch::leaf_of {inst} {
 # Follow the clock of a flop back to clk_core and say whether a gate lies
 # on the way
 proc ::scan_stitch::is_gated {inst} {
+  variable gated_of_net
   set net [[$inst findITerm CLK] getNet]
-  while {1} {
+  set path {}
+  while {![dict exists $gated_of_net [$net getName]]} {
+    lappend path [$net getName]
     lassign [driver $net] kind source
     if {$kind eq "port"} {
-      return 0
+      dict set gated_of_net [$net getName] 0
+      break
     }
     set cell [$source getInst]
     if {[regexp {^ICG} [master_of $cell]]} {
-      return 1
+      dict set gated_of_net [$net getName] 1
+      break
     }
     set net [[$cell findITerm A] getNet]
   }
+
+  # Note the answer for every net on the way
+  set gated [dict get $gated_of_net [$net getName]]
+  foreach name $path {
+    dict set gated_of_net $name $gated
+  }
+  return $gated
 }
 
 # Order flops along a Hilbert curve over tiles of the die. Inside a tile,
@@ -608,8 +627,12 @@ proc ::scan_stitch::run {} {
   variable crossing
   variable domain_of_net
   variable grid_dbu
+  variable sinks_of_net
+  variable gated_of_net
   set block [ord::get_db_block]
   set domain_of_net {}
+  set sinks_of_net {}
+  set gated_of_net {}
 
   # Find the scan flops and the domain of every clocked cell
   set flop_domain {}
