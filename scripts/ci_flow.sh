@@ -24,13 +24,14 @@ if ! make "${flow[@]}" flow-place; then
   exit 1
 fi
 
-# Hold the placed design to the floorplan
-stage "floorplan check on $placed"
-make "${flow[@]}" flow-check || failed+=("floorplan check")
+# Hold the placed design to the floorplan, beside the early sign-off
+stage "floorplan check and early sign-off on $placed"
+make "${flow[@]}" flow-check > build/ci_floorplan.log 2>&1 & check=$!
 
 # Check constraints, exceptions and taps on the placed design
-stage "early sign-off on $placed"
 signoff run signoff/tnr.toml --early "$placed" || failed+=("early sign-off")
+wait $check || failed+=("floorplan check")
+cat build/ci_floorplan.log
 
 if (( ${#failed[@]} )); then
   stage "FAIL: ${failed[*]}"
