@@ -150,12 +150,12 @@ Open items
        (``runs/drc_clips_release.rst``).
    * - ECO routing
      - ``make flow-eco`` repairs a routed layout and routes the whole die
-       again. On the release's layout it ran in 2 h 13 min to a clean
-       route, but sign-off read -6.4 ps of setup at SS against the
-       release's +5.0 ps: routing everything again undoes the repair's
-       gain. Routing only the ECO's nets among the standing wires marked
-       over 1.26 million violations (``runs/eco_release.rst``). The release
-       needed no ECO.
+       again, since the router's incremental mode breaks standing nets on
+       this block. On the release's layout (commit 760cedc) it ran in
+       2 h 0 min and took setup at SS from +5.0 to +34.1 ps and hold at FF
+       from +2.8 to +8.1 ps; sign-off passed every check on that layout but
+       ``record``, which holds the release's figures
+       (``runs/eco_release.rst``). The release needed no ECO.
 
 Known weaknesses
 ----------------

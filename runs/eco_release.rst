@@ -127,8 +127,8 @@ it did not route lose pieces, which explains marks by the million. On
 ``gcd`` the same mode kept every net whole. Why it breaks this block's nets
 was not found.
 
-Full routing
-------------
+Full routing, first run
+-----------------------
 
 The stage now routes the ECO in full by default (``FLOW_ECO_ROUTE_MODE =
 full`` in ``flow/flow.mk``): the routing session clears the wiring of every
@@ -197,21 +197,164 @@ on paths that the repair left alone. Hold gained 6.0 ps from the repair's
 buffers; setup lost 11.4 ps against the layout that the ECO started
 from.
 
+Cause of the setup loss
+-----------------------
+
+Sign-off's path reports of the release and of this layout, side by side,
+show the cause. The path keeps every cell and nearly every delay, except
+at one net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - stage
+     - release 1.0 (ps)
+     - ECO, first run (ps)
+   * - ``place9355`` (BUFx10), driving
+     - 59.5, 59 loads
+     - 56.3, 11 loads
+   * - ``load_slew16714`` (BUFx8), new
+     - none
+     - 41.8, 49 loads
+   * - ``_07867_`` (OA211x2)
+     - 170.2
+     - 143.5
+   * - data arrival
+     - 1,140.2
+     - 1,151.4
+
+``load_slew16714`` came from the repair's ``repair_design``, which worked
+to the flow's 20% slew and capacitance margins on nets that met their
+limits (sign-off's electrical check had passed the release). The buffer
+cost the path 11.2 ps. The repair did not see it: its new net had no
+parasitics, so the path read faster, and ``repair_timing -setup`` then
+found no endpoint under its 30 ps margin (``RSZ-0098``). Of the 43
+endpoints that had under 50 ps of slack on the release, the 14 luma bank
+``wdata`` registers lost up to 12.4 ps in the first run, while the other
+29 moved by -3.7 to +7.7 ps (+0.4 ps on average). Routing the die again
+costs a few picoseconds; the unseen buffer cost the rest.
+
+Full routing, repair on estimated nets
+--------------------------------------
+
+Commit ``760cedc`` changed the repair session in two ways:
+
+* After the incremental global route starts, it estimates every net from
+  its global route and reads the extraction over the estimates. Nets that
+  the repair leaves alone keep their extracted parasitics (the session
+  checks that setup and hold read as before, to 0.05 ps), and the resizer
+  estimates each net that it makes or changes from the incremental global
+  route.
+* ``repair_design`` works at the limits themselves, with no margin, since
+  the session reads the routed layout's extraction as sign-off does.
+
+``make flow-eco`` ran so on the release run's database, with the machine to
+itself while the router ran, in **2 h 0 min 13 s**, exit 0, at most
+37.9 GB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - step
+     - wall time
+     - peak memory
+     - figures
+   * - repair session (``flow/eco.tcl``)
+     - 9 min 26 s
+     - 4.06 GB
+     - extraction over the global route: +5.0 ps and +2.8 ps, as
+       extracted alone; ``repair_design``: no change; setup: 7 endpoints
+       under the margin, 6 cells resized (3 larger, 3 to a faster Vt), +35.5
+       ps; hold: 206 buffers, +10.0 ps; the incremental global route
+       cleared the wiring of the 230 nets that it routed again
+   * - routing session (``flow/eco_route.tcl``, 8 threads)
+     - 1 h 37 min 48 s
+     - 36.15 GB
+     - wiring of 101,013 nets cleared, 436 unwired nets; 25,890, 2,775,
+       1,424, 32, 3, 2, 2 and 0 violations in eight passes; 0 antenna
+       violations
+   * - final report and GDS
+     - 12 min 59 s
+     - 3.9 GB
+     - the flow's report: worst setup slack +31.90 ps at slow
+   * - ``make flow-eco`` in all
+     - 2 h 0 min 13 s
+     - 37.9 GB
+     - exit 0
+
+Sign-off on this layout (``signoff run signoff/tnr.toml -D
+variant=base_eco -j 12 --out DIR``, 49 min 36 s, at most 13.3 GB) passed
+28 checks, ``slack`` among them, and failed one: ``record``, which holds
+each run's figures within 2% of ``runs/signoff.csv``. That file records
+release 1.0, and the ECO moved setup by +29.1 ps, past the band of
+18.2 ps::
+
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.03407, recorded as 0.004985 (within 0.0182)
+   SIGNOFF FAIL tnr (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The verdict is therefore SIGNOFF FAIL. The file was not rewritten with
+``--record``, since it stands for the released layout, which this ECO does
+not replace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (sign-off)
+     - release 1.0
+     - ECO, first run
+     - ECO, estimated nets
+   * - setup at SS, mode func (ps)
+     - +5.0
+     - -6.4
+     - **+34.1**, ``axr_rvalid`` to ``front.u_fill/fill_data[12]``
+   * - setup at SS, mode shift (ps)
+     - +97.6
+     - +98.1
+     - +109.0
+   * - hold at FF, both modes (ps)
+     - +2.8
+     - +8.8
+     - **+8.1**
+   * - hold at SS, both modes (ps)
+     - +15.2
+     - +20.7
+     - +24.3
+   * - port-register window at SS (ps, limit 45.45)
+     - 27.9
+     - 27.9
+     - 28.0
+   * - worst slew (ps, limit 320); drop on VDD
+     - 306; 1.52%
+     - 263; 1.52%
+     - 306.1; 1.52%
+   * - cell area (um2); power (mW)
+     - 14,266; 86.59
+     - 14,289; 86.60
+     - 14,287; 86.60
+
+The repair's own figure, +35.5 ps with its new nets estimated, came within
+1.4 ps of sign-off's +34.1 ps, and the flow's report on the routed layout
+read +31.90 ps. The 43 endpoints with under 50 ps of slack on the release
+moved by -5.0 to +40.4 ps against it, +7.8 ps on average.
+
 Result
 ------
 
-``make flow-eco`` now runs to a routed, streamed layout, which passes every
-sign-off check but ``slack``. It does not hold the repair's gains: routing
-the whole die again undoes them, so the stage cannot close timing on this
-block. An ECO that keeps the standing wiring is needed, and in incremental
-mode the router breaks standing nets and marks millions of violations.
-Four tests narrowed them. Dropping the kept nets' guides left the count
-the same on the release (runs two and three), and one pass alone broke 808
-of the nets that it was to keep. On ``gcd`` the incremental
-mode works, with four markers on the root clock net's non-default rule.
-The router's markers that the database keeps (categories ``DRC - iter N``,
-written by ``-drc_report_iter_step``) changed nothing on ``gcd`` either. The next approach
-is the one that holds wiring without the incremental mode: the kept nets
-made special in a scratch session from the DEF, the changed nets routed
-there, and their wiring spliced back into the database. The stage stays
-open, and the release's layout needed no ECO.
+``make flow-eco`` repairs the routed layout and routes it again to a clean,
+streamed layout. With the repair costing the nets that it makes (commit
+``760cedc``), it held its gain through routing: setup at SS went from +5.0
+to +34.1 ps and hold at FF from +2.8 to +8.1 ps, by 6 resized cells and
+206 hold buffers, in 2 h 0 min on the release's database. Sign-off passed
+every check on that layout but ``record``, whose figures are the release's.
+
+The routing session routes the whole die again, which is most of the
+stage's time (1 h 38 min on 8 threads, 36.2 GB). An ECO that keeps the
+standing wiring would take minutes, but in incremental mode the router
+breaks standing nets and marks millions of violations, on this block and
+not on ``gcd``, for reasons not found (sections above). The mode stays an
+option (``FLOW_ECO_ROUTE_MODE = incremental``) and is not used. The
+release's layout needed no ECO.

@@ -185,6 +185,16 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,289 routed
      - eco_release.rst
+   * - base_eco, ECO on the release run's layout, full routing, new nets
+       estimated in the repair, commit 760cedc
+     - sign-off
+     - +34.1
+     - 0
+     - +8.1
+     - not reported
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,287 routed
+     - eco_release.rst
    * - abc_area, RTL 72bc37b
      - placed
      - -162.8
