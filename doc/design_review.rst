@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R8 come from the first review,
 rows R9 to R13 from a second one, rows R16 to R19 from the first full
-layout passes, and rows C1 to C4 from a review of the revised clock and scan
-plan. Every fault below was shown with a failing case. All but R19
+layout passes, rows C1 to C4 from a review of the revised clock and scan
+plan, and row A1 from a review of the clock allocation after release 1.0.
+Every fault below was shown with a failing case. All but R19
 are fixed in :doc:`spec`, :doc:`interface` or the flow. Bench runs are named
 by their plusargs.
 
@@ -252,8 +253,8 @@ by their plusargs.
      - ``make check-clock`` split by portion at SS, TT and FF, on each tree
        in ``runs/clock_tree_trials.rst`` and on the fifth pass's routed
        layout and in the release run (``runs/full_fifth.rst``,
-       ``runs/release_run.rst``: 346.2 ps at the latest flop; the
-       split misses in one row, root to the gates at 178.0 ps, open)
+       ``runs/release_run.rst``: 346.2 ps at the latest flop; root to
+       the gates at 178.0 ps, 48 ps over its allocation, row A1)
    * - C2
      - The clock gate wrapper's ICGx2 cannot drive a cluster. Into about
        25 fF (30 flops and their wire) it takes 84 ps at SS against the
@@ -292,3 +293,21 @@ by their plusargs.
        on the fifth pass and in the release run the chain ends are
        ungated and every port register lies within 27.9 ps of the mean at
        SS (``runs/full_fifth.rst``, ``runs/release_run.rst``)
+   * - A1
+     - The plan judged the clock tree by its split into four portions, and
+       the clock check failed the release on the root-to-gate portion
+       (178.0 ps against 130 ps) while the insertion at the latest flop
+       (346.2 ps) and the port registers' skew (33.8 ps) met the
+       specification's 350 ps and 80 ps. The largest value of each portion
+       comes from a different flop, so the portions do not add up to the
+       insertion and cannot serve as a limit.
+     - medium
+     - The split is an allocation for building the tree. ``make
+       check-clock`` fails on the insertion at SS, on the port registers'
+       skew at SS, TT and FF, and on any figure that it cannot read, and
+       reports each portion against its allocation with the overrun in
+       ps. :doc:`spec` gives the allocation beside the released tree.
+     - ``make check-clock`` on the release 1.0.1 run
+       (``runs/release_101.rst``), and failing once on a layout with a
+       delay cell in the trunk and once with one before a port register
+       (``runs/check_clock_fault.rst``)

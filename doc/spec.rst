@@ -951,33 +951,49 @@ Clock tree
 The clock enters at the south-west corner, beside the clock generator. The
 insertion delay is held to 350 ps at the latest flop at SS with the 5% late
 derate, so the library delays add to 333 ps at most, the port's BUFx2 driving
-cell included. The tree is built to this budget:
+cell included. The tree is built to an allocation of its portions. The
+allocation guides the build and is no limit: the limits are the insertion at
+the latest flop and the skew at the port registers. The released tree's
+portions are the largest of each at SS on the extracted layout (release
+run, ``runs/release_run.rst``):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 30 13 13 44
 
    * - portion
-     - budget at SS (ps)
+     - allocation at SS (ps)
+     - released tree at SS (ps)
      - structure
    * - port driver and trunk
      - 115
+     - 100.8
      - four BUFx16f buffers about 107 um apart, placed by
        ``flow/pre_cts.tcl`` along the south edge under the west bank column,
        north in the channel beside the chroma pair, and east to the
        centroid of the sinks; wires 0.16 um wide on M6 and M7
    * - root to the gates and ungated clusters
      - 130
+     - 178.0
      - a tree built by script from the leaves up, each buffer loaded to
        about 45 fF: BUFx12f leaf buffers over at most 24 sinks within
        24 um, then BUFx16f levels of four to eight
    * - clock gate
      - 45
+     - 44.8
      - ICG sized by the flops it drives: ICGx3 up to 6, ICGx4 up to 12,
        ICGx5 up to 20, ICGx8DC above
    * - gate to its flops
      - 35
+     - 31.8
      - no buffer; each gate or clone drives at most 32 flops within 20 um
+
+The root-to-gate portion took 48 ps over its allocation after three tree
+structures (``runs/clock_tree_trials.rst``). The largest value of each
+portion comes from a different flop, so the portions do not add up to the
+insertion: the latest flop arrives at 346.2 ps with the derate, which leaves
+3.8 ps to the 350 ps limit, and the port registers' skew is 33.8 ps against
+80 ps.
 
 Every clock gate whose flops spread beyond one cluster is cloned after
 global placement (``flow/clock_gates.tcl``). Each clone drives one cluster,
@@ -1011,8 +1027,10 @@ must lie within 45 ps of the port registers' mean arrival. The chains are
 stitched after global placement and again by leaf after the tree.
 
 The targets are 350 ps insertion delay at the latest flop and 80 ps skew at
-the port registers at SS, TT and FF. The clock script reports each portion of
-the budget after the tree and on the extracted layout.
+the port registers at SS, TT and FF. The clock script fails on either, and on
+any figure that it cannot read. It reports each portion against its
+allocation after the tree and on the extracted layout, with the overrun in
+ps, as a report line.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

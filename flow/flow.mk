@@ -122,9 +122,11 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.sha | $(FLOW_RESULTS)/5_1_grt.
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_STAMPS)/final.sha | $(FLOW_RESULTS)/5_route.odb
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-finish
 
-# Layout stream
+# Layout stream, with the writer's dates cleared so that a rebuild of the
+# same layout gives the same bytes
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) NUM_CORES=$(FLOW_ROUTE_CORES) do-gds
+	$(PYTHON) $(FLOW_ROOT)/scripts/gds_untime.py $@
 
 # Timing ECO on the final layout, as a variant of its own that the flow's
 # final report and stream then finish. The repair session writes the
@@ -155,6 +157,7 @@ $(FLOW_ECO_RESULTS)/6_final.gds: $(FLOW_ECO_STAMPS)/eco.sha
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO_RESULTS)/1_2_yosys.v
 	cd $(FLOW_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(FLOW_ECO_VARIANT) NUM_CORES=$(FLOW_ROUTE_CORES) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
+	$(PYTHON) $(FLOW_ROOT)/scripts/gds_untime.py $@
 
 # Hand-off abstract and timing views, one corner a session, so that the fast
 # view never takes the slow corner's delays

@@ -46,4 +46,29 @@ if {$method eq "extract"} {
 if {![file exists $spef_path] || [file size $spef_path] == 0} {
   stop "no parasitics written to $spef_path"
 }
+
+# Fix the header's date line, which holds the time of writing, so that a
+# rebuild of the same layout gives the same bytes
+set spef_date {*DATE "Thu Jan 1 00:00:00 1970"}
+set input [open $spef_path]
+set output [open $spef_path.dated w]
+fconfigure $input -translation binary
+fconfigure $output -translation binary
+set dated 0
+for {set line 0} {$line < 20 && [gets $input text] >= 0} {incr line} {
+  if {!$dated && [string match {\*DATE *} $text]} {
+    set text $spef_date
+    set dated 1
+  }
+  puts $output $text
+}
+fcopy $input $output
+close $input
+close $output
+if {!$dated} {
+  file delete $spef_path.dated
+  stop "no *DATE line among the first 20 lines of $spef_path"
+}
+file rename -force $spef_path.dated $spef_path
+say "set the header's date line to $spef_date"
 finish
