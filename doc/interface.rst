@@ -314,8 +314,8 @@ Registers
 ---------
 
 The registers and tables live in the ``clk_core`` domain and are reset by
-``rst_core_n``. Every field resets to 0, the tables included. Bits not listed
-read 0 and ignore writes.
+``rst_core_n``. Every field resets to 0, the tables included, except
+``COUNT_MAX``, which resets to 15. Bits not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -377,6 +377,10 @@ read 0 and ignore writes.
      - WAIT_CYCLES
      - RO
      - input wait cycles
+   * - 0x044
+     - COUNT_MAX
+     - RW
+     - history count ceiling, from release 1.1
    * - 0x400 to 0x4FC
      - LUMA_TABLE[0..63]
      - RW
@@ -500,6 +504,14 @@ write to a read-only register or field is ignored without an error.
      - cycles of the current or last frame in which both stream valids were
        high and no beat could be taken because window rows or result slots
        were missing, saturating
+   * - COUNT_MAX
+     - 3:0
+     - COUNT_MAX
+     - RW, reset 15
+     - ceiling of the history count, luma and chroma: the count read from
+       the history is capped to it before the reciprocal lookup, and the
+       stored count saturates at it. Software that never writes it sees
+       release 1.0's behaviour.
    * - LUMA_TABLE[i], CHROMA_TABLE[i]
      - 7:0
      - weight
@@ -512,7 +524,7 @@ WAIT_CYCLES are cleared by each START that starts a frame, and FRAME_COUNT
 only by ``rst_core_n``. ``irq`` is a register output, so it follows a change
 of ``STATUS`` or ``IRQ_ENABLE`` one cycle later.
 
-START samples HIST_EN, FRAME_SIZE, MOTION, PITCH and the eight base registers,
+START samples HIST_EN, FRAME_SIZE, MOTION, COUNT_MAX, PITCH and the eight base registers,
 and the frame uses those values to its end. IRQ_ENABLE and the tables are used
 as they are at each moment. The block does not check FRAME_SIZE or PITCH, and
 other values than those listed are not supported.

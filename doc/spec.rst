@@ -198,10 +198,18 @@ tap lies in a window row that a read error has marked invalid.
 
    rejected:      out = cur
                   stored count = 0
-   otherwise:     r = RECIP[c]
+   otherwise:     c' = min(c, COUNT_MAX)
+                  r = RECIP[c']
                   alpha = max(w, r)
                   out = clamp(h + ((alpha * (cur - h) + 128) >> 8), 0, 4095)
-                  stored count = min(c + 1, 15)
+                  stored count = min(c' + 1, COUNT_MAX)
+
+``COUNT_MAX`` is the count ceiling, from release 1.1 (``COUNT_MAX``
+register, reset 15). At 15 the rule is release 1.0's, where ``c' = c`` and
+the stored count saturates at 15. A lowered ceiling takes effect in the
+first frame started after it is written: history stored above it is capped
+as it is read. ``COUNT_MAX = 0`` blends every pixel at ``max(w, RECIP[0])``
+and stores count 0.
 
 ``cur - h`` is a signed 13-bit value and ``alpha * (cur - h) + 128`` a signed
 21-bit value. ``REJECT_LEVEL = 0`` rejects every pixel, and 255 rejects only
@@ -285,9 +293,9 @@ the history is invalid under the luma rules applied to the chroma window.
    w = CHROMA_TABLE[m]
 
 The reject rule uses the same ``REJECT_LEVEL``. A rejected pair leaves as the
-camera's Cb and Cr with count 0. Otherwise ``alpha = max(w, RECIP[c])``, Cb
-and Cr are blended with that one alpha by the luma formula, and the stored
-count is ``min(c + 1, 15)``. The history word written back is ``{4'b0,
+camera's Cb and Cr with count 0. Otherwise, with ``c' = min(c, COUNT_MAX)``,
+``alpha = max(w, RECIP[c'])``, Cb and Cr are blended with that one alpha by
+the luma formula, and the stored count is ``min(c' + 1, COUNT_MAX)``. The history word written back is ``{4'b0,
 count[3:0], Cr[11:0], Cb[11:0]}``.
 
 History window
