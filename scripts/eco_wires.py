@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+"""Compare the signal wiring of two DEF files net by net.
+
+Usage: eco_wires.py BEFORE.def AFTER.def CHANGED_NETS.txt [ROUTED.def]
+
+Every net that CHANGED_NETS.txt does not name must have the same connections
+and routing in AFTER as in BEFORE. Every named net must be routed in AFTER,
+and, where ROUTED.def is given (the held-wire router's output), routed
+exactly as there. The script exits 1 on any difference or on a DEF that it
+cannot read.
+"""
+
+import re
+import sys
+
+
+def fail(message):
+    print(f"eco_wires: FAIL {message}")
+    sys.exit(1)
+
+
+def read_nets(path):
+    """Return each regular net's statement, whitespace folded, by name."""
+    try:
+        with open(path) as stream:
+            text = stream.read()
+    except OSError as error:
+        fail(f"cannot read {path} ({error})")
+    match = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.S | re.M)
+    if not match:
+        fail(f"{path} has no NETS section")
+    nets = {}
+    for statement in match.group(2).split(";"):
+        statement = " ".join(statement.split())
+        if not statement:
+            continue
+        if not statement.startswith("- "):
+            fail(f"{path}: cannot read the NETS statement '{statement[:60]}'")
+        name = statement.split()[1]
+        nets[name] = statement
+    if len(nets) != int(match.group(1)):
+        fail(f"{path}: NETS gives {match.group(1)} nets, {len(nets)} read")
+    return nets
+
+
+def routing(statement):
+    """Split a net statement into its connections and its routing."""
+    cut = statement.find("+ ROUTED")
+    if cut < 0:
+        return statement, ""
+    return statement[:cut], statement[cut:]
+
+
+def main():
+    if len(sys.argv) not in (4, 5):
+        fail("usage: eco_wires.py BEFORE.def AFTER.def CHANGED_NETS.txt [ROUTED.def]")
+    before = read_nets(sys.argv[1])
+    after = read_nets(sys.argv[2])
+    with open(sys.argv[3]) as stream:
+        changed = set(stream.read().split())
+    print(f"eco_wires: {len(before)} nets before, {len(after)} after, {len(changed)} named as changed")
+
+    # Compare the held nets
+    held = 0
+    for name, statement in before.items():
+        if name in changed:
+            continue
+        if name not in after:
+            fail(f"net {name} is missing after the ECO")
+        if after[name] != statement:
+            fail(f"held net {name} differs after the ECO")
+        held += 1
+    added = [name for name in after if name not in before and name not in changed]
+    if added:
+        fail(f"{len(added)} nets are new but not named as changed: {', '.join(added[:5])}")
+    print(f"eco_wires: {held} held nets have the same connections and wiring")
+
+    # Check the changed nets
+    routed = read_nets(sys.argv[4]) if len(sys.argv) == 5 else None
+    for name in sorted(changed):
+        if name not in after:
+            fail(f"changed net {name} is missing after the ECO")
+        wiring = routing(after[name])[1]
+        if not wiring:
+            fail(f"changed net {name} has no routing after the ECO")
+        if routed is not None:
+            if name not in routed:
+                fail(f"changed net {name} is missing from the router's DEF")
+            if routing(routed[name])[1] != wiring:
+                fail(f"changed net {name} is wired otherwise than the router left it")
+    print(f"eco_wires: {len(changed)} changed nets are routed"
+          + (", each as the router left it" if routed is not None else ""))
+    print("eco_wires: PASSED")
+
+
+if __name__ == "__main__":
+    main()
