@@ -45,6 +45,7 @@ signoff: flow-gds flow-views
 -include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
+-include eco/eco.mk
 
 # Run what CI runs
 ci-test:

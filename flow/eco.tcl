@@ -132,6 +132,14 @@ foreach label {setup hold} old [lrange $before 0 1] new [lrange $overlaid 0 1] {
 }
 progress "global route estimates"
 
+# Make the functional change, where the variant has one
+if {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""} {
+  puts "eco: sourcing $::env(ECO_EDIT)"
+  source $::env(ECO_EDIT)
+  figures "after the edit"
+  progress "edit"
+}
+
 # Give each scan_in port that meets an SI pin directly a buffer of its own,
 # placed inside the core beside the port. Layouts stitched before the flow
 # buffered scan_in kept such ports wherever hold repair had put no cell.
@@ -177,19 +185,28 @@ progress "scan_in port buffers"
 # for estimates ahead of routing only add buffers to nets that meet their
 # limits: on release 1.0 a 20% margin put one on the worst path's net and
 # cost it 12 ps (runs/eco_release.rst).
+set freeze [expr {[info exists ::env(ECO_FREEZE_START)] && $::env(ECO_FREEZE_START)}]
+if {$freeze} {
+  # Keep every start cell's size, so that repair only adds cells
+  set start_cells [lmap name [dict keys $places_before] {sta::find_instance $name}]
+  set_dont_touch $start_cells
+  puts "eco: [llength $start_cells] start cells kept at their size"
+}
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 figures "after design repair"
 progress "design repair"
 
 # Repair setup, then hold, to the flow's margins
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
+repair_timing -setup -setup_margin $setup_margin -verbose
 figures "after setup repair"
 progress "setup repair"
 
 # Repair hold to the flow's margin. On the fourth pass this extraction read
 # the same -5.3 ps at FF as sign-off; 5 ps more margin put 1,470 hold
 # buffers on the routed layout.
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 progress "hold repair"
 
 # Lock every cell that kept its master, so that only new and resized
@@ -204,7 +221,7 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[dict exists $places_before $name]
-      && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
+      && ($freeze || [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName])} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   } else {
@@ -221,7 +238,25 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {$freeze} {
+  unset_dont_touch $start_cells
+}
 progress "legalization"
+
+# Name every added cell but the registers with the ECO's prefix, so that
+# the layout comparison can list them as one exception
+if {[info exists ::env(ECO_CELL_PREFIX)] && $::env(ECO_CELL_PREFIX) ne ""} {
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places_before $name] && ![string match $::env(ECO_CELL_PREFIX)* $name]
+        && ![[$inst getMaster] isSequential]} {
+      $inst rename $::env(ECO_CELL_PREFIX)$name
+      incr renamed
+    }
+  }
+  puts "eco: $renamed added cells renamed with the prefix $::env(ECO_CELL_PREFIX)"
+}
 
 # Count the changed cells
 set places_after [cell_places]
@@ -249,8 +284,10 @@ dict for {name place} $places_before {
 }
 puts "eco: $added cells added, $resized resized, $removed removed, $moved moved unresized"
 
-# Clear the wiring of each net whose pins changed or moved
+# Clear the wiring of each net whose pins changed or moved, and list every
+# such net for the router
 set cleared 0
+set touched_nets {}
 dict for {name pins} [net_pins] {
   set net [$block findNet $name]
   set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
@@ -264,9 +301,15 @@ dict for {name pins} [net_pins] {
   }
   if {$touched} {
     incr cleared [clear_wire $net]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend touched_nets $name
+    }
   }
 }
-puts "eco: wiring of $cleared nets cleared"
+set output [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $output [join $touched_nets "\n"]
+close $output
+puts "eco: wiring of $cleared nets cleared, [llength $touched_nets] nets to route"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt
 progress "incremental global routing"

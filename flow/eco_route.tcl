@@ -31,6 +31,48 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 progress "reading"
 
+# Route only the ECO's nets among held wires: the scratch session reads
+# the DEF, holds every other net as special wiring and routes the listed
+# nets, and their wiring is copied back here
+set mode $::env(ECO_ROUTE_MODE)
+if {$mode eq "held"} {
+  set flow_dir [file dirname [info script]]
+  source $flow_dir/eco_splice.tcl
+  set ::env(ECO_TECH_LEF) $::env(TECH_LEF)
+  set ::env(ECO_LEFS) [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  set ::env(ECO_DEF_IN) $::env(OBJECTS_DIR)/6_0_eco_patched.def
+  set ::env(ECO_DEF_OUT) $::env(OBJECTS_DIR)/6_0_eco_routed.def
+  set ::env(ECO_NETS) $::env(RESULTS_DIR)/6_0_eco_nets.txt
+  set ::env(ECO_DRC_REPORT) $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+  set ::env(ECO_ROUTE_ARGS) $::env(DETAILED_ROUTE_ARGS)
+  write_def $::env(ECO_DEF_IN)
+  progress "writing the patched DEF"
+  exec openroad -no_init -no_splash -exit $flow_dir/eco_held_route.tcl \
+    >@ stdout 2>@ stderr
+  progress "held-wire routing"
+  set names [read_names $::env(ECO_NETS)]
+  splice_routed $::env(ECO_DEF_OUT) $names
+  puts "eco_route: wiring of [llength $names] nets copied from the held-wire router"
+  progress "splicing"
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {
+    error "eco_route: antenna violations on the held-wire routing"
+  }
+  if {![design_is_routed]} {
+    error "eco_route: unrouted nets remain"
+  }
+  set drc_file [open $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+  set drc_count [regexp -all {violation type:} [read $drc_file]]
+  close $drc_file
+  puts "eco_route: $drc_count routing violations left"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  progress "fill and writing"
+  exit 0
+}
+
 # Choose what to route. "full" destroys every signal net's wiring and
 # routes the whole die again from the guides: the first routing's for the
 # nets that the ECO left alone, the incremental global route's for the
@@ -39,7 +81,6 @@ progress "reading"
 # are routed; on release 1.0 the router then marked over 1.26 million
 # violations by 30% of its first pass (runs/eco_release.rst), so "full" is
 # the default.
-set mode $::env(ECO_ROUTE_MODE)
 set kept 0
 set cleared 0
 set open_nets 0
@@ -54,7 +95,7 @@ foreach net [$block getNets] {
       $net clearGuides
       incr kept
     } else {
-      error "eco_route: ECO_ROUTE_MODE is '$mode', not full or incremental"
+      error "eco_route: ECO_ROUTE_MODE is '$mode', not full, incremental or held"
     }
   } elseif {[llength [$net getGuides]] > 0} {
     incr open_nets

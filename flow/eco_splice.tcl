@@ -78,29 +78,39 @@ proc copy_wire {source target} {
   $encoder end
 }
 
-# Read the patched layout and, in a database of its own, the routed DEF
-read_db [setting ECO_ODB_IN]
-set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
-set routed_db [odb::dbDatabase_create]
-foreach lef [concat [list [setting ECO_TECH_LEF]] [setting ECO_LEFS]] {
-  odb::read_lef $routed_db $lef
-}
-set routed_chip [odb::read_def [$routed_db getTech] [setting ECO_DEF_ROUTED]]
-set routed_block [$routed_chip getBlock]
-
-# Copy each routed net's wiring
-set count 0
-set input [open [setting ECO_NETS]]
-foreach name [split [string trim [read $input]] "\n"] {
-  set source [$routed_block findNet $name]
-  set target [$block findNet $name]
-  if {$source eq "NULL" || $target eq "NULL" || [$source getWire] eq "NULL"} {
-    error "eco_splice: net $name is missing or unrouted"
+# Copy the wiring of the named nets from a routed DEF into the open layout
+proc splice_routed {def_path names} {
+  global tech block
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set routed_db [odb::dbDatabase_create]
+  foreach lef [concat [list [setting ECO_TECH_LEF]] [setting ECO_LEFS]] {
+    odb::read_lef $routed_db $lef
   }
-  copy_wire $source $target
-  incr count
+  set routed_block [[odb::read_def [$routed_db getTech] $def_path] getBlock]
+  foreach name $names {
+    set source [$routed_block findNet $name]
+    set target [$block findNet $name]
+    if {$source eq "NULL" || $target eq "NULL" || [$source getWire] eq "NULL"} {
+      error "eco_splice: net $name is missing or unrouted"
+    }
+    copy_wire $source $target
+  }
+  odb::dbDatabase_destroy $routed_db
+  return [llength $names]
 }
-close $input
-puts "eco_splice: copied the wiring of $count nets in [expr {[clock seconds] - $block_start}] s"
-write_db [setting ECO_ODB_OUT]
+
+proc read_names {path} {
+  set input [open $path]
+  set names [split [string trim [read $input]] "\n"]
+  close $input
+  return $names
+}
+
+# Splice into a database of its own when run alone
+if {[info exists ::env(ECO_ODB_IN)]} {
+  read_db [setting ECO_ODB_IN]
+  set count [splice_routed [setting ECO_DEF_ROUTED] [read_names [setting ECO_NETS]]]
+  puts "eco_splice: copied the wiring of $count nets in [expr {[clock seconds] - $block_start}] s"
+  write_db [setting ECO_ODB_OUT]
+}

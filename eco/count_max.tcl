@@ -1,0 +1,379 @@
+# Count ceiling ECO edit
+
+# Sourced by flow/eco.tcl on the routed layout, after the fill is removed
+# and the incremental global route has started. It adds the patch logic of
+# eco/tnr_eco_count_max.sv, mapped by eco/synth.tcl, in front of existing
+# registers and nets, and eight scan flops for COUNT_MAX and its frame copy.
+# It removes no cell.
+
+package require json
+
+set eco_block [ord::get_db_block]
+set eco_db [ord::get_db]
+set eco_added {}
+set eco_flops {}
+
+proc eco_fail {message} {
+  error "eco_count_max: $message"
+}
+
+# Find a cell or net by its netlist name, brackets escaped as in the layout
+proc eco_escape {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc eco_inst {name} {
+  global eco_block
+  set inst [$eco_block findInst [eco_escape $name]]
+  if {$inst eq "NULL"} {
+    eco_fail "no cell $name"
+  }
+  return $inst
+}
+
+proc eco_net {name} {
+  global eco_block
+  set net [$eco_block findNet [eco_escape $name]]
+  if {$net eq "NULL"} {
+    eco_fail "no net $name"
+  }
+  return $net
+}
+
+proc eco_pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    eco_fail "[$inst getName]/$pin is unconnected"
+  }
+  return $net
+}
+
+# Trace a net up through buffers to the net of its first other driver
+proc eco_root {net} {
+  for {set step 0} {$step < 16} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [eco_pin_net $driver A]
+  }
+  eco_fail "[$net getName] lies behind more than 16 buffers"
+}
+
+proc eco_center {insts} {
+  set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Instantiate a mapped patch module. Inputs and outputs map each port to
+# its nets, bit 0 first; output nets are new and get their driver here.
+proc eco_instantiate {module prefix connections location} {
+  global eco_patch eco_block eco_db eco_added
+  set body [dict get $eco_patch modules $module]
+  set bit_nets {}
+  dict for {port info} [dict get $body ports] {
+    if {![dict exists $connections $port]} {
+      eco_fail "$module port $port is not connected"
+    }
+    set nets [dict get $connections $port]
+    if {[llength $nets] != [llength [dict get $info bits]]} {
+      eco_fail "$module port $port has [llength [dict get $info bits]] bits, [llength $nets] nets given"
+    }
+    foreach bit [dict get $info bits] net $nets {
+      if {![string is integer -strict $bit] || [dict exists $bit_nets $bit]} {
+        eco_fail "$module port $port bit $bit is a constant or shared with another port"
+      }
+      dict set bit_nets $bit $net
+    }
+  }
+  set index 0
+  dict for {cell info} [dict get $body cells] {
+    set master [$eco_db findMaster [dict get $info type]]
+    if {$master eq "NULL"} {
+      eco_fail "$module uses [dict get $info type], which the layout's libraries lack"
+    }
+    set inst [odb::dbInst_create $eco_block $master "${prefix}_[incr index]"]
+    if {$inst eq "NULL"} {
+      eco_fail "cannot create ${prefix}_$index"
+    }
+    dict for {pin bits} [dict get $info connections] {
+      if {[llength $bits] != 1 || ![string is integer -strict [lindex $bits 0]]} {
+        eco_fail "$module cell $cell pin $pin is tied to a constant"
+      }
+      set bit [lindex $bits 0]
+      if {![dict exists $bit_nets $bit]} {
+        dict set bit_nets $bit [odb::dbNet_create $eco_block "${prefix}_net$bit"]
+      }
+      [$inst findITerm $pin] connect [dict get $bit_nets $bit]
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    lappend eco_added $inst
+  }
+  puts "eco_count_max: $module as $prefix, $index cells"
+}
+
+# Read the mapped patch and the patched netlist's register names
+set input [open $::env(ECO_PATCH_NETLIST)]
+set eco_patch [json::json2dict [read $input]]
+close $input
+set input [open $::env(ECO_SYNTH_NETLIST)]
+set synthesized [read $input]
+close $input
+proc eco_register {pattern} {
+  global synthesized
+  set names [lsort -unique [regexp -all -inline "regs\\.$pattern\\\[\\d+\\\]\\\$_\[A-Z0-9_\]+_" $synthesized]]
+  if {[llength $names] == 0} {
+    set names [lsort -unique [regexp -all -inline "\\\\$pattern\\\[\\d+\\\]\\\$_\[A-Z0-9_\]+_" $synthesized]]
+    set names [lmap name $names {string cat regs/ [string range $name 1 end]}]
+  }
+  if {[llength $names] != 4} {
+    eco_fail "the patched netlist names [llength $names] $pattern registers, not 4"
+  }
+  return [lsort -dictionary $names]
+}
+set live_names [eco_register count_max]
+set frame_names [eco_register cfg_count_max]
+puts "eco_count_max: registers [join $live_names {, }] and [join $frame_names {, }]"
+
+# Trace the scan chains from their ports: each flop's chain and successor
+proc eco_next_si {net} {
+  set nets [list $net]
+  for {set step 0} {$step < 6 && [llength $nets]} {incr step} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend next [eco_pin_net $inst Y]
+        }
+      }
+    }
+    set nets $next
+  }
+  return ""
+}
+set chain_of {}
+set successor {}
+set chain_length {}
+foreach port [$eco_block getBTerms] {
+  if {![regexp {^scan_in\\?\[(\d+)\\?\]$} [$port getName] -> chain]} {
+    continue
+  }
+  set length 0
+  set si [eco_next_si [$port getNet]]
+  set previous ""
+  while {$si ne ""} {
+    set flop [$si getInst]
+    if {[dict exists $chain_of [$flop getName]]} {
+      eco_fail "chain $chain returns to [$flop getName]"
+    }
+    dict set chain_of [$flop getName] $chain
+    if {$previous ne ""} {
+      dict set successor $previous $si
+    }
+    set previous [$flop getName]
+    incr length
+    set si [eco_next_si [eco_pin_net $flop QN]]
+  }
+  dict set chain_length $chain $length
+}
+puts "eco_count_max: chain lengths [dict values $chain_length]"
+
+# Choose a flop on a free chain of the shortest length, near a place and on
+# a clock net that the filter accepts
+set short_length [tcl::mathfunc::min {*}[lmap {chain length} $chain_length {expr {$length > 100 ? $length : 100000}}]]
+set used_chains {}
+proc eco_neighbour {center accept} {
+  global eco_block chain_of chain_length successor used_chains short_length
+  lassign $center cx cy
+  set best ""
+  set best_distance 0
+  dict for {name chain} $chain_of {
+    if {[dict get $chain_length $chain] != $short_length || [dict exists $used_chains $chain] || ![dict exists $successor $name]} {
+      continue
+    }
+    set inst [$eco_block findInst $name]
+    if {![{*}$accept $inst]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    set seen {}
+    dict for {name chain} $chain_of {
+      if {[{*}$accept [$eco_block findInst $name]]} {
+        dict incr seen "$chain ([dict get $chain_length $chain])"
+      }
+    }
+    eco_fail "no flop on a free chain of $short_length passes $accept; such flops by chain: $seen"
+  }
+  dict set used_chains [dict get $chain_of [$best getName]] 1
+  return $best
+}
+
+# Accept a flop on an ungated leaf
+proc eco_ungated {inst} {
+  set net [eco_pin_net $inst CLK]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+# Add a scan flop on a neighbour's clock and enable, stitched after it
+set flop_master [$eco_db findMaster SDFHx1_ASAP7_75t_L]
+proc eco_flop {name neighbour} {
+  global eco_block flop_master successor eco_flops chain_of
+  set flop [odb::dbInst_create $eco_block $flop_master [eco_escape $name]]
+  if {$flop eq "NULL"} {
+    eco_fail "cannot create $name"
+  }
+  [$flop findITerm CLK] connect [eco_pin_net $neighbour CLK]
+  [$flop findITerm SE] connect [eco_pin_net $neighbour SE]
+  set next_si [dict get $successor [$neighbour getName]]
+  set link [$next_si getNet]
+  set output [odb::dbNet_create $eco_block "[$flop getName]_qn"]
+  [$flop findITerm QN] connect $output
+  [$flop findITerm SI] connect $link
+  $next_si disconnect
+  $next_si connect $output
+  $flop setLocation {*}[$neighbour getLocation]
+  $flop setPlacementStatus PLACED
+  lappend eco_flops $flop
+  puts "eco_count_max: $name on chain [dict get $chain_of [$neighbour getName]] after [$neighbour getName], ahead of [[$next_si getInst] getName]"
+  return $flop
+}
+
+# Place the live register near the response registers, the frame copy near
+# the frame registers. The frame copy loads on the frame gate's enable
+# rather than behind the gate: the gate's clones drive flops on two of the
+# nine chains of 975 alone, and an ungated leaf lets every new flop join a
+# chain of its own among them.
+set response_flops [lmap bit {0 1 2 3} {eco_inst "apb_core.response_rdata\[$bit\]\$_DFF_P_"}]
+set live_center [eco_center $response_flops]
+set live_flops [lmap name $live_names {eco_flop $name [eco_neighbour $live_center eco_ungated]}]
+set frame_register [eco_inst {regs/cfg_reject_level[0]$_SDFF_PP0_}]
+set frame_center [eco_center [list $frame_register]]
+set frame_flops [lmap name $frame_names {eco_flop $name [eco_neighbour $frame_center eco_ungated]}]
+set frame_gate ""
+foreach iterm [[eco_pin_net $frame_register CLK] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set frame_gate [$iterm getInst]
+  }
+}
+if {$frame_gate eq "" || ![string match ICG* [[$frame_gate getMaster] getName]]} {
+  eco_fail "no clock gate drives [$frame_register getName]"
+}
+set frame_enable [eco_pin_net $frame_gate ENA]
+set live_n [lmap flop $live_flops {eco_pin_net $flop QN}]
+set frame_n [lmap flop $frame_flops {eco_pin_net $flop QN}]
+
+# Build the register logic: D of the new flops, and the read data and error
+# in front of the response registers
+set error_flop [eco_inst {apb_core.response_error$_DFF_P_}]
+set live_d {}
+set frame_d {}
+set rdata_new {}
+foreach index {0 1 2 3} {
+  foreach list {live_d frame_d rdata_new} {
+    lappend $list [odb::dbNet_create $eco_block "eco_count_max_${list}$index"]
+  }
+}
+set error_new [odb::dbNet_create $eco_block eco_count_max_error]
+eco_instantiate tnr_eco_count_max_regs eco_count_max_regs [dict create \
+  test_mode [list [eco_net test_mode]] \
+  reset_n [list [eco_net rst_core_n]] \
+  late_stage_n [list [eco_pin_net [eco_inst {core_reset.late_stage$_DFF_P_}] QN]] \
+  access [list [eco_net access]] \
+  access_write [list [eco_net access_write]] \
+  access_address [lmap bit {2 3 4 5 6 7 8 9 10 11} {eco_net "access_address\[$bit\]"}] \
+  access_wdata [lmap bit {0 1 2 3} {eco_net "access_wdata\[$bit\]"}] \
+  frame_enable [list $frame_enable] \
+  count_max_n $live_n \
+  cfg_count_max_n $frame_n \
+  rdata [lmap flop $response_flops {eco_pin_net $flop D}] \
+  error [list [eco_pin_net $error_flop D]] \
+  count_max_next $live_d \
+  cfg_count_max_next $frame_d \
+  rdata_patched $rdata_new \
+  error_patched [list $error_new]] $live_center
+foreach flop $live_flops net $live_d {
+  [$flop findITerm D] connect $net
+}
+foreach flop $frame_flops net $frame_d {
+  [$flop findITerm D] connect $net
+}
+foreach flop $response_flops net $rdata_new {
+  set pin [$flop findITerm D]
+  $pin disconnect
+  $pin connect $net
+}
+set pin [$error_flop findITerm D]
+$pin disconnect
+$pin connect $error_new
+
+# Cap each lane's count in front of the reciprocal lookup and stage 9, and
+# its next count in front of stage 12. Every load of the count's net but the
+# scan inputs moves to the capped count.
+foreach lane {{luma[0].lane_unit} {luma[1].lane_unit} {luma[2].lane_unit} {luma[3].lane_unit} chroma} {
+  set stage9 [lmap bit {0 1 2 3} {eco_inst "$lane/stage9_count\[$bit\]\$_DFF_P_"}]
+  set stage12 [lmap bit {0 1 2 3} {eco_inst "$lane/stage12_count\[$bit\]\$_SDFF_PP0_"}]
+  set counts [lmap flop $stage9 {eco_root [eco_pin_net $flop D]}]
+  set next_counts [lmap flop $stage12 {eco_pin_net $flop D}]
+  set prefix "eco_count_max_[string map {[ _ ] _ . _} $lane]"
+  set capped [lmap bit {0 1 2 3} {odb::dbNet_create $eco_block "${prefix}_capped$bit"}]
+  set stored [lmap bit {0 1 2 3} {odb::dbNet_create $eco_block "${prefix}_stored$bit"}]
+  set loads {}
+  foreach net $counts {
+    lappend loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" ? $iterm : [continue]}
+    }]
+  }
+  eco_instantiate tnr_eco_lane_cap $prefix [dict create count $counts next_count $next_counts \
+    ceiling_n $frame_n capped $capped stored $stored] [eco_center [concat $stage9 $stage12]]
+  set moved 0
+  foreach pins $loads net $capped {
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  foreach flop $stage12 net $stored {
+    set pin [$flop findITerm D]
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "eco_count_max: $lane: $moved count loads moved to the capped count"
+}
+global_connect
+
+# Write the ECO's exceptions for the layout comparison
+set output [open $::env(ECO_EXCEPTIONS) w]
+foreach flop $eco_flops {
+  puts $output "flop [$flop getName]"
+}
+foreach inst $eco_added {
+  puts $output "cell [$inst getName]"
+}
+close $output
+puts "eco_count_max: [llength $eco_flops] flops and [llength $eco_added] logic cells added"

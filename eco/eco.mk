@@ -1,0 +1,86 @@
+# Count ceiling ECO on the released layout
+
+ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ECO_NAME = eco1
+ECO_DIR = $(ECO_ROOT)/build/$(ECO_NAME)
+ECO_SRC = $(ECO_DIR)/src
+ECO_PATCH = eco/count_max.patch
+ECO_VARIANT = $(FLOW_VARIANT)_$(ECO_NAME)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tnr/$(ECO_VARIANT)
+ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
+ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS = $(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib*))
+ECO_INPUTS = $(ECO_PATCH) eco/tnr_eco_count_max.sv eco/synth.tcl eco/count_max.tcl flow/eco.tcl \
+  flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_splice.tcl
+
+# The ECO repairs only what it breaks: at margins of zero, repair touches no
+# path that the release already closed
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 0
+
+.PHONY: eco-src eco-test eco-synth eco-patch eco-layout FLOW_FORCE
+
+# Copy the committed tree and apply the patch to the copy
+$(ECO_DIR)/src.sha: FLOW_FORCE
+	@mkdir -p $(@D)
+	@cd $(ECO_ROOT) && { git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH); } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -d $(ECO_SRC); then rm $@.new; else \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
+	  cd $(ECO_ROOT) && git ls-files -z | xargs -0 cp --parents -t $(ECO_SRC) && \
+	  patch -p1 -s -d $(ECO_SRC) < $(ECO_ROOT)/$(ECO_PATCH) && \
+	  mv $@.new $@ && echo "eco: patched copy in $(ECO_SRC)"; fi
+
+eco-src: $(ECO_DIR)/src.sha
+
+# Run the model and bench checks on the patched copy
+eco-test: eco-src
+	$(MAKE) -C $(ECO_SRC) model-test sim
+
+# Synthesize the patched RTL as the flow does, for the equivalence proof
+$(ECO_STAMPS)/synth.sha: $(ECO_DIR)/src.sha FLOW_FORCE
+	$(call flow_stamp,$(ECO_DIR)/src.sha $(FLOW_INPUTS_SYNTH),$(FLOW_DONT_USE_SYNTH) $(FLOW_ARGS))
+
+$(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.sha
+	cd $(ECO_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ECO_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) \
+	  VERILOG_FILES="$(addprefix $(ECO_SRC)/,$(FLOW_RTL))" NUM_CORES=$(FLOW_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys
+
+eco-synth: $(ECO_RESULTS)/1_2_yosys.v
+
+# Map the patch logic alone, with the flow's cell limits
+$(ECO_DIR)/patch.json: eco/tnr_eco_count_max.sv eco/synth.tcl
+	@mkdir -p $(@D)
+	cd $(ECO_ROOT) && ECO_LIBS="$(ECO_LIBS)" ECO_DONT_USE="$(FLOW_DONT_USE)" ECO_OUT=$@.new \
+	  yosys -q -l $(ECO_DIR)/patch.log -c eco/synth.tcl && mv $@.new $@
+
+eco-patch: $(ECO_DIR)/patch.json
+
+# Edit, repair, legalize and route the ECO's nets among held wires, then
+# report and stream as the flow does
+$(ECO_STAMPS)/layout.sha: $(FLOW_STAMPS)/final.sha $(ECO_DIR)/src.sha FLOW_FORCE
+	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_DIR)/src.sha $(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FLOW_CORES) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/layout.sha $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/patch.json
+	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
+	  { echo "eco: no final layout in $(FLOW_RESULTS); run make flow-final first"; exit 1; }
+	rm -f $(ECO_RESULTS)/6_0_eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) ECO_EDIT=$(ECO_ROOT)/eco/count_max.tcl \
+	  ECO_PATCH_NETLIST=$(ECO_DIR)/patch.json ECO_SYNTH_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
+	  ECO_EXCEPTIONS=$(ECO_DIR)/exceptions.txt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_FREEZE_START=1 ECO_CELL_PREFIX=eco_count_max_ \
+	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	@test -s $(ECO_RESULTS)/6_0_eco_grt.odb -a -s $(ECO_RESULTS)/6_0_eco_nets.txt || \
+	  { echo "eco: the edit wrote no 6_0_eco_grt.odb and net list in $(ECO_RESULTS)"; exit 1; }
+	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ECO_ROUTE_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) ECO_ROUTE_MODE=held \
+	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
+	@test -s $(ECO_RESULTS)/6_1_fill.odb -a -s $(ECO_RESULTS)/6_1_fill.sdc || \
+	  { echo "eco: the held-wire routing wrote no 6_1_fill.odb and .sdc in $(ECO_RESULTS)"; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ROUTE_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_report do-gds
+	$(PYTHON) $(ECO_ROOT)/scripts/gds_untime.py $@
+
+eco-layout: $(ECO_RESULTS)/6_final.gds

@@ -1,0 +1,30 @@
+# Guaviare-TNR count ceiling ECO sign-off configuration
+
+include = ["signoff/tnr.limits.toml", "signoff/tnr.bumps.toml", "signoff/tnr.common.toml"]
+design = "build/eco1/design.json"
+patience = 4
+
+[vars]
+variant = "base_eco1"
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/tnr/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/tnr/$variant/$stage.odb"
+gds = "build/flow/results/asap7/tnr/$variant/6_final.gds"
+
+# Hold the released layout: pins, outline, placement and clock tree
+[frozen]
+start = "build/flow/results/asap7/tnr/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["regs/count_max*", "regs/cfg_count_max*", "eco_count_max_*"]
+reason = "the ECO adds the eight COUNT_MAX flops on existing clock leaves, each stitched into a scan chain of 975, and its patch logic and repair cells (eco_count_max_*) in free rows; it removes no cell"
+
+# Move no start cell
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
