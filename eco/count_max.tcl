@@ -48,23 +48,6 @@ proc eco_pin_net {inst pin} {
   return $net
 }
 
-# Trace a net up through buffers to the net of its first other driver
-proc eco_root {net} {
-  for {set step 0} {$step < 16} {incr step} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $net
-    }
-    set net [eco_pin_net $driver A]
-  }
-  eco_fail "[$net getName] lies behind more than 16 buffers"
-}
-
 proc eco_center {insts} {
   set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
   set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
@@ -331,25 +314,51 @@ set pin [$error_flop findITerm D]
 $pin disconnect
 $pin connect $error_new
 
-# Cap each lane's count in front of the reciprocal lookup and stage 9, and
-# its next count in front of stage 12. Every load of the count's net but the
-# scan inputs moves to the capped count.
+# Tell a buffer tree that feeds scan inputs alone
+proc eco_scan_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || ![eco_scan_only [eco_pin_net $inst Y]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Cap each lane's count at its stage 8 register, in front of the reciprocal
+# lookup and stage 9, and its next count in front of stage 12. Every load of
+# the count register's QN but the scan input moves to the capped count.
 foreach lane {{luma[0].lane_unit} {luma[1].lane_unit} {luma[2].lane_unit} {luma[3].lane_unit} chroma} {
-  set stage9 [lmap bit {0 1 2 3} {eco_inst "$lane/stage9_count\[$bit\]\$_DFF_P_"}]
+  set stage8 [lmap bit {0 1 2 3} {eco_inst "$lane/stage8_count\[$bit\]\$_DFF_P_"}]
   set stage12 [lmap bit {0 1 2 3} {eco_inst "$lane/stage12_count\[$bit\]\$_SDFF_PP0_"}]
-  set counts [lmap flop $stage9 {eco_root [eco_pin_net $flop D]}]
+  set counts [lmap flop $stage8 {eco_pin_net $flop QN}]
   set next_counts [lmap flop $stage12 {eco_pin_net $flop D}]
   set prefix "eco_count_max_[string map {[ _ ] _ . _} $lane]"
   set capped [lmap bit {0 1 2 3} {odb::dbNet_create $eco_block "${prefix}_capped$bit"}]
   set stored [lmap bit {0 1 2 3} {odb::dbNet_create $eco_block "${prefix}_stored$bit"}]
   set loads {}
-  foreach net $counts {
-    lappend loads [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" ? $iterm : [continue]}
-    }]
+  foreach net $counts flop $stage8 {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && [eco_next_si [eco_pin_net $load Y]] ne ""} {
+        if {![eco_scan_only [eco_pin_net $load Y]]} {
+          eco_fail "[$flop getName] reaches a scan input and its function through one buffer, [$load getName]"
+        }
+        continue
+      }
+      lappend pins $iterm
+    }
+    lappend loads $pins
   }
-  eco_instantiate tnr_eco_lane_cap $prefix [dict create count $counts next_count $next_counts \
-    ceiling_n $frame_n capped $capped stored $stored] [eco_center [concat $stage9 $stage12]]
+  eco_instantiate tnr_eco_lane_cap $prefix [dict create count_n $counts next_count $next_counts \
+    ceiling_n $frame_n capped_n $capped stored $stored] [eco_center [concat $stage8 $stage12]]
   set moved 0
   foreach pins $loads net $capped {
     foreach iterm $pins {

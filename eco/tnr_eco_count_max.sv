@@ -1,21 +1,24 @@
 // Count ceiling patch logic
 
 // Cap a lane's history count ahead of the reciprocal lookup and its next
-// count ahead of the stored count. The ceiling comes inverted, from the
-// frame copy's QN.
+// count ahead of the stored count. The count and the ceiling come inverted,
+// from their registers' QN, and the capped count leaves inverted in their
+// place.
 module tnr_eco_lane_cap (
-  input  logic [3:0] count,
+  input  logic [3:0] count_n,
   input  logic [3:0] next_count,
   input  logic [3:0] ceiling_n,
-  output logic [3:0] capped,
+  output logic [3:0] capped_n,
   output logic [3:0] stored
 );
 
+  logic [3:0] count;
   logic [3:0] ceiling;
 
-  assign ceiling = ~ceiling_n;
-  assign capped  = (count > ceiling) ? ceiling : count;
-  assign stored  = (next_count > ceiling) ? ceiling : next_count;
+  assign count    = ~count_n;
+  assign ceiling  = ~ceiling_n;
+  assign capped_n = ~((count > ceiling) ? ceiling : count);
+  assign stored   = (next_count > ceiling) ? ceiling : next_count;
 
 endmodule
 
