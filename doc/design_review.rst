@@ -308,6 +308,7 @@ by their plusargs.
        reports each portion against its allocation with the overrun in
        ps. :doc:`spec` gives the allocation beside the released tree.
      - ``make check-clock`` on the release 1.0.1 run
-       (``runs/release_101.rst``), and failing once on a layout with a
-       delay cell in the trunk and once with one before a port register
+       (``runs/release_101.rst``), failing on a copy of its layout with a
+       delay cell in the trunk (insertion 414.5 ps) and on one with a port
+       register clocked from the trunk's end (skew 197.0 ps)
        (``runs/check_clock_fault.rst``)

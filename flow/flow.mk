@@ -60,7 +60,7 @@ FLOW_INPUTS_ECO = flow/eco.tcl flow/eco_route.tcl
 # reruns on a change of content and never on a date alone.
 define flow_stamp
 	@mkdir -p $(@D)
-	@cd $(FLOW_ROOT) && { sha256sum $(1); echo '$(2)'; yosys -V; openroad -version 2>/dev/null | head -1; } | sha256sum > $@.new
+	@cd $(FLOW_ROOT) && { sha256sum $(1) | sed "s| $(FLOW_ROOT)/| |"; echo '$(2)'; yosys -V; openroad -version 2>/dev/null | head -1; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
 endef
 
