@@ -21,19 +21,25 @@ lint:
 signoff-ci:
 	signoff run signoff/tnr.toml --only lock,design,bench
 
-# Rebuild the level to GDS and its views, then run the project's checks and
-# the whole sign-off, which records its figures in runs/signoff.csv; a
+# Rebuild the release to GDS and its views and the count ceiling ECO on its
+# layout, then run the project's checks on both and the two sign-off runs
+# side by side, each of which records its figures in runs/signoff.csv; a
 # failing check does not stop the others
 PROJECT_CHECKS = flow-check scan-shift reset-x checks
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 7
 
-signoff: flow-gds flow-views
+signoff: flow-gds flow-views eco-layout eco1-design
 	@status=0; \
-	for check in $(PROJECT_CHECKS); do \
+	for check in $(PROJECT_CHECKS) eco-checks; do \
 	  echo "signoff: project check $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: project check $$check FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/tnr.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/tnr.toml -j $(SIGNOFF_CORES) --record > build/signoff/tnr.log 2>&1 & release=$$!; \
+	signoff run signoff/tnr_eco1.toml -j $(SIGNOFF_CORES) --record > build/signoff/tnr_eco1.log 2>&1 & eco=$$!; \
+	wait $$release || status=1; \
+	wait $$eco || status=1; \
+	tail -n 3 build/signoff/tnr.log build/signoff/tnr_eco1.log; \
 	exit $$status
 
 -include model/model.mk

@@ -18,7 +18,7 @@ ECO_INPUTS = $(ECO_PATCH) eco/tnr_eco_count_max.sv eco/synth.tcl eco/count_max.t
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN = 0
 
-.PHONY: eco-src eco-test eco-synth eco-patch eco-layout FLOW_FORCE
+.PHONY: eco-src eco-test eco-synth eco-patch eco-layout eco-checks eco1-design eco-signoff FLOW_FORCE
 
 # Copy the committed tree and apply the patch to the copy
 $(ECO_DIR)/src.sha: FLOW_FORCE
@@ -38,7 +38,7 @@ eco-test: eco-src
 
 # Synthesize the patched RTL as the flow does, for the equivalence proof
 $(ECO_STAMPS)/synth.sha: $(ECO_DIR)/src.sha FLOW_FORCE
-	$(call flow_stamp,$(ECO_DIR)/src.sha $(FLOW_INPUTS_SYNTH),$(FLOW_DONT_USE_SYNTH) $(FLOW_ARGS))
+	$(call flow_stamp,$(addprefix $(ECO_SRC)/,$(FLOW_RTL)) $(filter-out $(FLOW_RTL),$(FLOW_INPUTS_SYNTH)),$(FLOW_DONT_USE_SYNTH) $(FLOW_ARGS))
 
 $(ECO_RESULTS)/1_2_yosys.v: $(ECO_STAMPS)/synth.sha
 	cd $(ECO_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -58,8 +58,8 @@ eco-patch: $(ECO_DIR)/patch.json
 
 # Edit, repair, legalize and route the ECO's nets among held wires, then
 # report and stream as the flow does
-$(ECO_STAMPS)/layout.sha: $(FLOW_STAMPS)/final.sha $(ECO_DIR)/src.sha FLOW_FORCE
-	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_DIR)/src.sha $(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FLOW_CORES) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
+$(ECO_STAMPS)/layout.sha: $(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FLOW_FORCE
+	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FLOW_CORES) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/layout.sha $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/patch.json
 	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
@@ -84,3 +84,28 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/layout.sha $(ECO_RESULTS)/1_2_yosys.v 
 	$(PYTHON) $(ECO_ROOT)/scripts/gds_untime.py $@
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
+
+# Run the project's checks on the ECO's layout, netlist and patched RTL; a
+# failing check does not stop the others
+ECO_CHECKS_OUT = $(ECO_DIR)/checks
+eco-checks: eco-src
+	@status=0; \
+	echo "eco: floorplan and chain check"; \
+	cd $(ECO_ROOT) && CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+	  CHECK_CONFIG="flow/config.mk flow/floorplan.mk flow/place.mk flow/route.mk" \
+	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl || { echo "eco: floorplan and chain check FAILED"; status=1; }; \
+	echo "eco: scan shift"; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan || { echo "eco: scan shift FAILED"; status=1; }; \
+	echo "eco: four-state reset simulation of the patched RTL"; \
+	$(MAKE) --no-print-directory -C $(ECO_SRC) reset-x || { echo "eco: reset-x FAILED"; status=1; }; \
+	echo "eco: layout checks"; \
+	$(MAKE) --no-print-directory checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_OUT=$(ECO_CHECKS_OUT) || { echo "eco: checks FAILED"; status=1; }; \
+	exit $$status
+
+# Sign the ECO off on its own configuration
+eco1-design: $(ECO_DIR)/design.json
+eco-signoff: eco1-design
+	signoff run signoff/tnr_eco1.toml -j $(SIGNOFF_CORES) --record
+
+$(ECO_DIR)/design.json: $(ECO_DIR)/src.sha eco/design_json.py
+	$(PYTHON) eco/design_json.py build/$(ECO_NAME)/src $@

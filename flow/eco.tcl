@@ -132,12 +132,62 @@ foreach label {setup hold} old [lrange $before 0 1] new [lrange $overlaid 0 1] {
 }
 progress "global route estimates"
 
+# Lock every start cell in legalization when the variant asks for it
+set freeze [expr {[info exists ::env(ECO_FREEZE_START)] && $::env(ECO_FREEZE_START)}]
+
 # Make the functional change, where the variant has one
 if {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""} {
   puts "eco: sourcing $::env(ECO_EDIT)"
   source $::env(ECO_EDIT)
-  figures "after the edit"
   progress "edit"
+}
+
+if {[info exists ::env(ECO_EDIT)] && $::env(ECO_EDIT) ne ""} {
+  # Route the edited nets globally and estimate them from their routes,
+  # and read the extraction of every other net over the estimates. The
+  # extraction leaves out the edited nets, whose pins have changed.
+  global_route -end_incremental
+  global_route -start_incremental
+  set edited {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      lappend edited $name
+    }
+  }
+  set output [open $::env(OBJECTS_DIR)/6_0_eco_edited.txt w]
+  puts $output [join $edited "\n"]
+  close $output
+
+  # Keep the size of every start cell off the edited nets, so that repair
+  # adds cells there and touches nothing else. Cells on the edited nets
+  # stay free, since the resizer cannot put a buffer ahead of a load that
+  # is marked (RSZ-3006). Marking ahead of the edit stops its rewiring
+  # (ODB-0370), and after the estimates it leaves them invalid (EST-0104).
+  set free_cells {}
+  foreach name $edited {
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set free_cells [[$iterm getInst] getName] 1
+    }
+  }
+  set start_cells [lmap name [dict keys $places_before] {
+    expr {[dict exists $free_cells $name] ? [continue] : [sta::find_instance $name]}
+  }]
+  set_dont_touch $start_cells
+  puts "eco: [llength $start_cells] start cells kept at their size, [dict size $free_cells] cells on edited nets free"
+  exec $::env(PYTHON_EXE) [file join [file dirname [info script]] spef_drop.py] \
+    $::env(OBJECTS_DIR)/6_0_eco_before.spef $::env(OBJECTS_DIR)/6_0_eco_edited.txt \
+    $::env(OBJECTS_DIR)/6_0_eco_held.spef >@ stdout
+  # Estimating from placement first clears the nets that the edit marked
+  # invalid, which an estimate from the global route leaves marked, and
+  # the repair then stops (EST-0104)
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/6_0_eco_held.spef
+  }
+  puts "eco: [llength $edited] edited nets estimated from the global route"
+  figures "after the edit"
+  progress "edit estimates"
 }
 
 # Give each scan_in port that meets an SI pin directly a buffer of its own,
@@ -185,13 +235,6 @@ progress "scan_in port buffers"
 # for estimates ahead of routing only add buffers to nets that meet their
 # limits: on release 1.0 a 20% margin put one on the worst path's net and
 # cost it 12 ps (runs/eco_release.rst).
-set freeze [expr {[info exists ::env(ECO_FREEZE_START)] && $::env(ECO_FREEZE_START)}]
-if {$freeze} {
-  # Keep every start cell's size, so that repair only adds cells
-  set start_cells [lmap name [dict keys $places_before] {sta::find_instance $name}]
-  set_dont_touch $start_cells
-  puts "eco: [llength $start_cells] start cells kept at their size"
-}
 repair_design -slew_margin 0 -cap_margin 0 -verbose
 figures "after design repair"
 progress "design repair"
@@ -238,7 +281,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-if {$freeze} {
+if {[info exists start_cells]} {
   unset_dont_touch $start_cells
 }
 progress "legalization"
