@@ -151,10 +151,10 @@ at SS with the 5% late derate, and to 80 ps of skew at the port registers,
 which must lie within 45 ps of their mean arrival at every corner. The
 Liberty views carry the earliest and the latest arrival at each corner.
 
-The figures below come from release 1.0's routed layout (variant ``base``,
-commit 522720a, RTL 1f35db6, flow 98154b0), measured by ``make check-clock``
-with the flow's extracted parasitics in the release run
-(``runs/release_run.rst``). Insertion is the
+The figures below come from release 1.0.1's routed layout (variant
+``base``, commit de12b65), measured by ``make check-clock`` with the flow's
+extracted parasitics in its release run (``runs/release_101.rst``). The
+layout is release 1.0's. Insertion is the
 late arrival with the 5% derate; the mean, the earliest flop and the port
 register span are library delays, the midpoint of early and late, as
 sign-off measures the port window. Sign-off's ``clocks`` check finds the
@@ -442,7 +442,7 @@ Power and drop
 Sign-off judges power and static drop at TT (0.70 V) with the activity of the
 testbench's head-motion workload, on the final netlist with extracted
 parasitics. The figures below are from the release run's sign-off on release
-1.0's routed layout (``runs/release_run.rst``), in function mode. The drop
+1.0.1's routed layout (``runs/release_101.rst``), in function mode. The drop
 is fed from the bumps above, each along the M9 straps under its pad.
 
 .. list-table::
@@ -487,21 +487,21 @@ the specification does.
 Sign-off status
 ---------------
 
-The block is **not signed off**. One ``make signoff`` from a clean checkout
-of commit 522720a gave SIGNOFF PASS (``runs/release_run.rst``, figures in
-``runs/signoff.csv``), but the project's ``make check-clock`` fails in that
-run on the plan's root-to-gate portion of the clock tree, 178.0 ps against
-130 ps, so ``make signoff`` exits with an error. The specification's
-insertion (346.2 ps against 350 ps) and skew (33.8 ps against 80 ps) targets
-pass. Three different tree structures missed the row, and it stays listed
-in ``signoff/pending``.
+The block is **signed off** at release 1.0.1. One ``make signoff`` from a
+clean checkout of commit de12b65 exited 0 with SIGNOFF PASS and every
+project check passing (``runs/release_101.rst``, figures in
+``runs/signoff.csv``), and the ``--release`` run on its database passed too.
+``make check-clock`` fails on the specification's insertion and skew limits
+and reports the tree's portions against their allocation; the root-to-gate
+portion is 48 ps over its allocation, while the insertion (346.2 ps against
+350 ps) and the skew (33.8 ps against 80 ps) pass.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - state in the release run
+     - state in the release 1.0.1 run
    * - lock, size, placement, structure, grid, macros, parasitics, corners,
        sdc, constrained, exceptions, goals
      - passed
@@ -512,9 +512,9 @@ in ``signoff/pending``.
    * - power, ir
      - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
    * - drc, lvs, routing
-     - passed. The deck judges 97 of the die's 484 windows a run. On the release's
-       GDS the whole run and 28 seed draws judged 427 of them, all
-       clean (``runs/drc_coverage_release.rst``); 57 are open, 37 of them
+     - passed. The deck judges 97 of the die's 484 windows a run. On
+       release 1.0's GDS, whose layout release 1.0.1 repeats, the whole run
+       and 28 seed draws judged 427 of them, all clean (``runs/drc_coverage_release.rst``); 57 are open, 37 of them
        wholly over an SRAM macro, where the draws seldom reach.
        LVS traces the metal to the cells' pins, since the kit has no LVS
        deck

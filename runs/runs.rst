@@ -165,6 +165,16 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,266 routed
      - release_run.rst
+   * - release 1.0.1, clean checkout of de12b65, ``make signoff``; exit 0,
+       SIGNOFF PASS, every project check passing
+     - sign-off, extracted
+     - +5.0
+     - 0
+     - +2.8
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,266 routed
+     - release_101.rst
    * - base_eco, ECO trial on the release run's layout, incremental
        routing; repair done, routing stopped
      - ECO repair, extracted, new nets unrouted

@@ -42,4 +42,26 @@ say "writing $sdc_path"
 if {[catch {write_sdc -no_timestamp $sdc_path} message]} {
   stop "write_sdc failed ($message)"
 }
+
+# Sort each run of cell derates, which write_sdc lists in an order that
+# changes from session to session, so that a rebuild gives the same bytes
+set input [open $sdc_path]
+set lines [split [read -nonewline $input] "\n"]
+close $input
+set sorted {}
+set run {}
+foreach line [concat $lines [list ""]] {
+  if {[string match {set_timing_derate -cell_delay *} $line]} {
+    lappend run $line
+    continue
+  }
+  lappend sorted {*}[lsort $run]
+  set run {}
+  lappend sorted $line
+}
+set output [open $sdc_path w]
+puts -nonewline $output [join [lrange $sorted 0 end-1] "\n"]
+puts $output ""
+close $output
+say "sorted the cell derates of $sdc_path"
 finish
