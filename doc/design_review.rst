@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. Rows R1 to R8 come from the first review,
 rows R9 to R13 from a second one, rows R16 to R19 from the first full
 layout passes, rows C1 to C4 from a review of the revised clock and scan
-plan, and row A1 from a review of the clock allocation after release 1.0.
+plan, row A1 from a review of the clock allocation after release 1.0, and rows E1
+to E5 from the same review of the count ceiling ECO.
 Every fault below was shown with a failing case. All but R19
 are fixed in :doc:`spec`, :doc:`interface` or the flow. Bench runs are named
 by their plusargs.
@@ -312,3 +313,49 @@ by their plusargs.
        delay cell in the trunk (insertion 414.5 ps) and on one with a port
        register clocked from the trunk's end (skew 197.0 ps)
        (``runs/check_clock_fault.rst``)
+   * - E1
+     - A ``COUNT_MAX`` field in ``MOTION[27:24]`` breaks every existing
+       driver: software that writes ``MOTION`` with those bits at 0 would
+       store count 0 and blend at ``RECIP[0]``.
+     - high
+     - ``COUNT_MAX`` is a register of its own at 0x044, reset 15.
+     - every bench run on the patched copy (``make eco-test``); ``regs``,
+       ``reset_core`` and ``reset_apb`` read 0x044 after each reset and
+       fail on the unpatched RTL (``runs/eco1.rst``)
+   * - E2
+     - Routing the whole die again overruns the time of ``make signoff``
+       with the ECO, and the incremental router broke 808 standing nets.
+     - high
+     - The held nets are made special in a session read from the DEF, the
+       ECO's nets are routed there and their wiring is copied back
+       (``flow/eco_held_route.tcl``, ``flow/eco_splice.tcl``).
+     - 375 nets routed clean in three rounds, 52 min while the release
+       run shared the machine, every other net's wiring kept
+       (``runs/eco1.rst``); gcd, ``scripts/eco_trial/README.rst``. The
+       ECO stage's time alone and ``make signoff`` with the ECO are not
+       yet measured.
+   * - E3
+     - The new flops come in as plain flops on no chain, and eight on one
+       chain break the balance of the chains of 975 and 976.
+     - high
+     - Each new flop is a scan flop stitched beside a flop on its own clock
+       leaf, one in each of eight chains of 975.
+     - floorplan and chain check (chains 975 to 976) and scan shift on the
+       ECO's layout and netlist (``runs/eco1.rst``)
+   * - E4
+     - A cone copy removes the old gates, and ``[frozen]`` placement counts
+       a removed cell as a change.
+     - high
+     - The patch logic sits in front of existing registers and nets; no
+       cell is removed, and the new flops are the clock tree's only
+       exceptions.
+     - sign-off's ``frozen`` on ``signoff/tnr_eco1.toml``: 0 cells removed,
+       0 moved, 8 clock tree changes allowed (``runs/eco1.rst``)
+   * - E5
+     - Capping only the stored count delays a lowered ceiling by a frame.
+     - low
+     - The count read from the history is capped before the reciprocal
+       lookup, and the stored count is min(c' + 1, ``COUNT_MAX``).
+     - the ``count_max_lowered`` phase of ``table_write``: history at 15,
+       ``COUNT_MAX`` 2, judged in that first frame
+

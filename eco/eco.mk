@@ -10,8 +10,6 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/tnr/$(ECO_VARIANT)
 ECO_STAMPS = $(FLOW_WORK)/stamps/$(ECO_VARIANT)
 ECO_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_LIBS = $(foreach family,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib*))
-ECO_INPUTS = $(ECO_PATCH) eco/tnr_eco_count_max.sv eco/synth.tcl eco/count_max.tcl flow/eco.tcl \
-  flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_splice.tcl
 
 # The ECO repairs only what it breaks: at margins of zero, repair touches no
 # path that the release already closed
@@ -56,23 +54,33 @@ $(ECO_DIR)/patch.json: eco/tnr_eco_count_max.sv eco/synth.tcl
 
 eco-patch: $(ECO_DIR)/patch.json
 
-# Edit, repair, legalize and route the ECO's nets among held wires, then
-# report and stream as the flow does
-$(ECO_STAMPS)/layout.sha: $(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FLOW_FORCE
-	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_INPUTS),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FLOW_CORES) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
+# Edit, repair and legalize on the released layout, then route the ECO's
+# nets among held wires, and report and stream as the flow does. Each step
+# has a stamp of its own, so that a change to the routing reruns it alone.
+ECO_INPUTS_EDIT = $(ECO_PATCH) eco/tnr_eco_count_max.sv eco/synth.tcl eco/count_max.tcl flow/eco.tcl flow/spef_drop.py
+ECO_INPUTS_ROUTE = flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_splice.tcl scripts/gds_untime.py
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/layout.sha $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/patch.json
+$(ECO_STAMPS)/edit.sha: $(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FLOW_FORCE
+	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_INPUTS_EDIT),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FLOW_CORES))
+
+$(ECO_STAMPS)/route.sha: $(ECO_STAMPS)/edit.sha FLOW_FORCE
+	$(call flow_stamp,$(ECO_STAMPS)/edit.sha $(ECO_INPUTS_ROUTE),$(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
+
+$(ECO_RESULTS)/6_0_eco_grt.odb: $(ECO_STAMPS)/edit.sha $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/patch.json
 	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
 	  { echo "eco: no final layout in $(FLOW_RESULTS); run make flow-final first"; exit 1; }
-	rm -f $(ECO_RESULTS)/6_0_eco_grt.odb $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	rm -f $@ $(ECO_RESULTS)/6_0_eco_nets.txt
 	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SOURCE=$(FLOW_RESULTS) ECO_EDIT=$(ECO_ROOT)/eco/count_max.tcl \
 	  ECO_PATCH_NETLIST=$(ECO_DIR)/patch.json ECO_SYNTH_NETLIST=$(ECO_RESULTS)/1_2_yosys.v \
 	  ECO_EXCEPTIONS=$(ECO_DIR)/exceptions.txt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_FREEZE_START=1 ECO_CELL_PREFIX=eco_count_max_ \
 	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	@test -s $(ECO_RESULTS)/6_0_eco_grt.odb -a -s $(ECO_RESULTS)/6_0_eco_nets.txt || \
+	@test -s $@ -a -s $(ECO_RESULTS)/6_0_eco_nets.txt || \
 	  { echo "eco: the edit wrote no 6_0_eco_grt.odb and net list in $(ECO_RESULTS)"; exit 1; }
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/route.sha $(ECO_RESULTS)/6_0_eco_grt.odb
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ECO_ROUTE_CORES) \
 	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) ECO_ROUTE_MODE=held \
 	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
@@ -86,12 +94,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/layout.sha $(ECO_RESULTS)/1_2_yosys.v 
 eco-layout: $(ECO_RESULTS)/6_final.gds
 
 # Run the project's checks on the ECO's layout, netlist and patched RTL; a
-# failing check does not stop the others
+# failing check does not stop the others. The floorplan and chain check
+# reads the legalized layout ahead of fill, as the flow's reads placement.
 ECO_CHECKS_OUT = $(ECO_DIR)/checks
 eco-checks: eco-src
 	@status=0; \
 	echo "eco: floorplan and chain check"; \
-	cd $(ECO_ROOT) && CHECK_ODB=$(ECO_RESULTS)/6_final.odb \
+	cd $(ECO_ROOT) && CHECK_ODB=$(ECO_RESULTS)/6_0_eco_grt.odb \
 	  CHECK_CONFIG="flow/config.mk flow/floorplan.mk flow/place.mk flow/route.mk" \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl || { echo "eco: floorplan and chain check FAILED"; status=1; }; \
 	echo "eco: scan shift"; \
@@ -99,7 +108,7 @@ eco-checks: eco-src
 	echo "eco: four-state reset simulation of the patched RTL"; \
 	$(MAKE) --no-print-directory -C $(ECO_SRC) reset-x || { echo "eco: reset-x FAILED"; status=1; }; \
 	echo "eco: layout checks"; \
-	$(MAKE) --no-print-directory checks CHECKS_RESULTS=$(ECO_RESULTS) CHECKS_OUT=$(ECO_CHECKS_OUT) || { echo "eco: checks FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory checks CHECKS_RESULTS=$(ECO_RESULTS) CHECK_PLACE_ODB=$(FLOW_RESULTS)/3_place.odb CHECKS_OUT=$(ECO_CHECKS_OUT) || { echo "eco: checks FAILED"; status=1; }; \
 	exit $$status
 
 # Sign the ECO off on its own configuration

@@ -42,16 +42,45 @@ if {$mode eq "held"} {
   set ::env(ECO_LEFS) [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   set ::env(ECO_DEF_IN) $::env(OBJECTS_DIR)/6_0_eco_patched.def
   set ::env(ECO_DEF_OUT) $::env(OBJECTS_DIR)/6_0_eco_routed.def
-  set ::env(ECO_NETS) $::env(RESULTS_DIR)/6_0_eco_nets.txt
   set ::env(ECO_DRC_REPORT) $::env(REPORTS_DIR)/6_0_eco_drc.rpt
   set ::env(ECO_ROUTE_ARGS) $::env(DETAILED_ROUTE_ARGS)
   write_def $::env(ECO_DEF_IN)
   progress "writing the patched DEF"
-  exec openroad -no_init -no_splash -exit $flow_dir/eco_held_route.tcl \
-    >@ stdout 2>@ stderr
-  progress "held-wire routing"
-  set names [read_names $::env(ECO_NETS)]
+
+  # Route, and where the router leaves violations against held nets, route
+  # those nets again with the ECO's. A held wire that crosses a new cell's
+  # pins, where fill stood, cannot move while it is held.
+  set names [read_names $::env(RESULTS_DIR)/6_0_eco_nets.txt]
+  set ::env(ECO_NETS) $::env(OBJECTS_DIR)/6_0_eco_route_nets.txt
+  for {set round 1} {1} {incr round} {
+    set output [open $::env(ECO_NETS) w]
+    puts $output [join $names "\n"]
+    close $output
+    exec openroad -no_init -no_splash -exit $flow_dir/eco_held_route.tcl \
+      >@ stdout 2>@ stderr
+    progress "held-wire routing, round $round"
+    set drc_file [open $::env(ECO_DRC_REPORT)]
+    set report [read $drc_file]
+    close $drc_file
+    set routed [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
+    set offenders {}
+    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
+        dict set offenders $name 1
+      }
+    }
+    set violations [regexp -all {violation type:} $report]
+    puts "eco_route: round $round: $violations violations, [dict size $offenders] of them against held nets"
+    if {$violations == 0 || [dict size $offenders] == 0 || $round == 3} {
+      break
+    }
+    lappend names {*}[dict keys $offenders]
+  }
   splice_routed $::env(ECO_DEF_OUT) $names
+  set output [open $::env(RESULTS_DIR)/6_0_eco_routed_nets.txt w]
+  puts $output [join $names "\n"]
+  close $output
   puts "eco_route: wiring of [llength $names] nets copied from the held-wire router"
   progress "splicing"
   if {[check_antennas -report_file $::env(REPORTS_DIR)/6_0_eco_antennas.log]} {

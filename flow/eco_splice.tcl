@@ -1,6 +1,6 @@
 # Splice an ECO's routed nets into the layout
 
-set block_start [clock seconds]
+set splice_start [clock seconds]
 
 proc setting {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -111,6 +111,6 @@ proc read_names {path} {
 if {[info exists ::env(ECO_ODB_IN)]} {
   read_db [setting ECO_ODB_IN]
   set count [splice_routed [setting ECO_DEF_ROUTED] [read_names [setting ECO_NETS]]]
-  puts "eco_splice: copied the wiring of $count nets in [expr {[clock seconds] - $block_start}] s"
+  puts "eco_splice: copied the wiring of $count nets in [expr {[clock seconds] - $splice_start}] s"
   write_db [setting ECO_ODB_OUT]
 }

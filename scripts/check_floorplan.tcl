@@ -370,9 +370,18 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {[$layer getRoutingLevel] > $top_routing} {
+    # Read each path's layer and each via's top layer from the wire's codes
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    for {set opcode [$decoder next]} {$opcode != $::odb::dbWireDecoder_END_DECODE} {set opcode [$decoder next]} {
+      if {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      } else {
+        set layer [$decoder getLayer]
+      }
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
         lappend high [$net getName]
         break
       }

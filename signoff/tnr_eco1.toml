@@ -17,8 +17,8 @@ gds = "build/flow/results/asap7/tnr/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/tnr/base/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["regs/count_max*", "regs/cfg_count_max*", "eco_count_max_*"]
-reason = "the ECO adds the eight COUNT_MAX flops on existing clock leaves, each stitched into a scan chain of 975, and its patch logic and repair cells (eco_count_max_*) in free rows; it removes no cell"
+except = ["regs/count_max*", "regs/cfg_count_max*"]
+reason = "the ECO adds the eight COUNT_MAX flops as sinks of existing clock leaves, each stitched into a scan chain of 975; its patch logic and repair cells (eco_count_max_*) go into free rows, move no start cell and change no clock cell"
 
 # Move no start cell
 [[goal]]
@@ -28,3 +28,10 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# Reroute no more nets than the ECO's routing took: the 361 nets that the
+# edit and repair changed and the 14 held nets that the held-wire router
+# freed where they crossed the new cells (runs/eco1.rst)
+[[goal]]
+figure = "nets_rerouted"
+max = 375
