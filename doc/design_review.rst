@@ -329,10 +329,12 @@ by their plusargs.
      - The held nets are made special in a session read from the DEF, the
        ECO's nets are routed there and their wiring is copied back
        (``flow/eco_held_route.tcl``, ``flow/eco_splice.tcl``).
-     - 375 nets routed clean in three rounds, 52 min while the release
-       run shared the machine, every other net's wiring kept
-       (``runs/eco1.rst``); gcd, ``scripts/eco_trial/README.rst``. The
-       ECO stage's time alone and ``make signoff`` with the ECO are not
+     - 375 nets routed with 0 router violations in three rounds, 52 min
+       while the release run shared the machine; gcd,
+       ``scripts/eco_trial/README.rst``. Open: the edit session ahead of
+       the router changed the wiring of standing nets, and sign-off counts
+       67,833 nets rerouted against the bound of 375 (``runs/eco1.rst``).
+       The ECO stage's time alone and ``make signoff`` with the ECO are not
        yet measured.
    * - E3
      - The new flops come in as plain flops on no chain, and eight on one
@@ -349,8 +351,9 @@ by their plusargs.
      - The patch logic sits in front of existing registers and nets; no
        cell is removed, and the new flops are the clock tree's only
        exceptions.
-     - sign-off's ``frozen`` on ``signoff/tnr_eco1.toml``: 0 cells removed,
-       0 moved, 8 clock tree changes allowed (``runs/eco1.rst``)
+     - sign-off's ``frozen`` on ``signoff/tnr_eco1.toml``: 6 of 6 items,
+       0 cells removed, 0 moved, 8 clock tree changes allowed, once the
+       exception that matched no change was dropped (``runs/eco1.rst``)
    * - E5
      - Capping only the stored count delays a lowered ceiling by a frame.
      - low

@@ -175,6 +175,16 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,266 routed
      - release_101.rst
+   * - base_eco1, count ceiling ECO on release 1.0.1's layout, held-wire
+       routing, first run (commits d8c5341 and 2fd949f)
+     - sign-off, extracted
+     - -19.0
+     - -50.7
+     - met
+     - 0
+     - 0 router; 211 DRC marks, 9 LVS shorts
+     - not read
+     - eco1.rst
    * - base_eco, ECO trial on the release run's layout, incremental
        routing; repair done, routing stopped
      - ECO repair, extracted, new nets unrouted
