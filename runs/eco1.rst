@@ -81,7 +81,8 @@ five buffers' 10 nets clean in 7 s (``scripts/eco_trial/README.rst``).
 Sign-off, first run
 -------------------
 
-``signoff run signoff/tnr_eco1.toml -j 8`` on the ECO's layout:
+``signoff run signoff/tnr_eco1.toml -j 8`` on the ECO's layout gave
+SIGNOFF FAIL, 22 checks passed:
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +108,20 @@ Sign-off, first run
        ``--only frozen,goals`` passes ``frozen`` (6 of 6) and fails the
        goal ``nets_rerouted``: 67,833 against 375
    * - routing
-     - not finished when this record was written
+     - **fail**: the router's own rule check of the whole layout finds
+       corner-spacing marks on M2 to M6 (824, 5,206, 1,000, 55 and 10) and
+       a few end-of-line and spacing marks, over the whole die; release
+       1.0.1's layout has none
+   * - record, goals
+     - **fail**: setup and wire differ from release 1.0.1's row, and
+       ``nets_rerouted`` 67,833 against 375
+
+The run took 28 min 42 s on 8 jobs (13.4 GB). Its figures: setup -19.0 ps
+at SS, hold +2.8 ps at FF, cell area 14,297 um2 (release 14,266), wire
+8.4088e5 um (release 8.3395e5), power 86.633 mW (release 86.591 mW),
+synthesized cells 95,565 on the patched RTL. The wire grew by about
+7,000 um, more than 375 short nets account for, which agrees with standing
+nets having been rewired in the edit session.
 
 The misses and their causes:
 

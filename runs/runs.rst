@@ -180,10 +180,10 @@ for routing. The record of each run is in the file named in the last column.
      - sign-off, extracted
      - -19.0
      - -50.7
-     - met
+     - +2.8
      - 0
-     - 0 router; 211 DRC marks, 9 LVS shorts
-     - not read
+     - 0 router; 211 DRC marks, 9 LVS shorts, 7,100 routing-check marks
+     - 14,297 routed
      - eco1.rst
    * - base_eco, ECO trial on the release run's layout, incremental
        routing; repair done, routing stopped
