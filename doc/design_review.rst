@@ -331,9 +331,10 @@ by their plusargs.
        (``flow/eco_held_route.tcl``, ``flow/eco_splice.tcl``).
      - 375 nets routed with 0 router violations in three rounds, 52 min
        while the release run shared the machine; gcd,
-       ``scripts/eco_trial/README.rst``. Open: the edit session ahead of
-       the router changed the wiring of standing nets, and sign-off counts
-       67,833 nets rerouted against the bound of 375 (``runs/eco1.rst``).
+       ``scripts/eco_trial/README.rst``. Open: the edit session's
+       extraction rewrote the wiring of standing nets ahead of the router,
+       and sign-off counts 67,833 nets rerouted against the bound of 375
+       (``runs/eco1.rst``).
        The ECO stage's time alone and ``make signoff`` with the ECO are not
        yet measured.
    * - E3

@@ -142,9 +142,13 @@ The misses and their causes:
   the edit session, ahead of the held-wire router. Net ``_000_``, which no
   step names, has 930 characters of routing in the start's DEF and 368 in
   the DEF that the edit session wrote (``6_0_eco_patched.def``), and the
-  router held what it was given. The edit session runs the incremental
-  global route twice; which step rewrites standing wires has not been
-  found. The 9 shorts run from held wires into the new flops' inner metal
+  router held what it was given. The cause is the edit session's own
+  extraction: on release 1.0.1's database alone, ``extract_parasitics``
+  followed by ``write_def`` changes net ``_000_``'s routing, while the
+  incremental global route's start and end change no net (both probes
+  compared every net with ``scripts/eco_wires.py``). ``flow/eco.tcl``
+  extracts so that its repair reads extracted parasitics; the timing ECO
+  routed the whole die again, which hid it. The 9 shorts run from held wires into the new flops' inner metal
   (``front.u_banks/_00511_`` into ``regs/cfg_count_max[0]``): the held
   nets were wired over fill, and the router does not check held wires
   against the cells placed under them. The 22 missing shapes lie on M2 at
@@ -182,8 +186,9 @@ Project checks
 Next
 ----
 
-* Find the step of the edit session that rewrites standing wires, and
-  check the held nets with ``scripts/eco_wires.py`` before routing.
+* Read the release's SPEF in the edit session instead of extracting on
+  the database that it writes, and check the held nets with
+  ``scripts/eco_wires.py`` before routing.
 * Free the held nets whose wiring crosses a new cell before routing.
 * Place the frame copy and its logic beside the frame gate's enable
   driver, and give the ECO's own endpoints a setup margin.
