@@ -301,6 +301,69 @@ proc eco_nearest {center accept} {
   return $best
 }
 
+# Buffer a long scan link at its midpoint. The nearest ungated flops on
+# chains of 975 lie 65 to 93 um from the new registers, and on a 93 um link
+# repaired from the global route's estimate sign-off read 359.5 ps of slew
+# at the scan input against 320 ps (runs/eco1.rst).
+set eco_link_limit 40000
+set eco_link_master [$eco_db findMaster BUFx4f_ASAP7_75t_L]
+if {$eco_link_master eq "NULL"} {
+  eco_fail "the layout's libraries lack BUFx4f_ASAP7_75t_L"
+}
+set eco_link_count 0
+proc eco_link_buffer {driver load} {
+  global eco_block eco_link_limit eco_link_master eco_link_count eco_added
+  lassign [$driver getLocation] dx dy
+  lassign [[$load getInst] getLocation] lx ly
+  set length [expr {abs($dx - $lx) + abs($dy - $ly)}]
+  if {$length <= $eco_link_limit} {
+    return
+  }
+  set name "eco_count_max_scan_link[incr eco_link_count]"
+  set buffer [odb::dbInst_create $eco_block $eco_link_master $name]
+  if {$buffer eq "NULL"} {
+    eco_fail "cannot create $name"
+  }
+  set net [$load getNet]
+  set branch [odb::dbNet_create $eco_block "${name}_net"]
+  $load disconnect
+  $load connect $branch
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+  $buffer setPlacementStatus PLACED
+  lappend eco_added $buffer
+  puts [format "eco_count_max: %s at the midpoint of the %.2f um link from %s to %s" \
+    $name [expr {$length / 1000.0}] [$driver getName] [$load getName]]
+}
+
+# Find the load on a flop's output that leads to the next scan input: the
+# scan input itself, or the first buffer of a scan-only buffer chain, so
+# that a new flop goes in at the neighbour's end of the link. Stitched at
+# the chain's far end, behind the link's repair buffers, the new flops'
+# links reached 179 um in and 274 um out.
+proc eco_scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set out [eco_pin_net $inst Y]
+      if {[eco_next_si $out] ne ""} {
+        if {[eco_scan_only $out]} {
+          return $iterm
+        }
+        return [eco_scan_load $out]
+      }
+    }
+  }
+  eco_fail "net [$net getName] leads to no scan input"
+}
+
 # Stitch a flop after its scan neighbour, on the clock leaf and scan enable
 # of the nearest flop that the filter accepts, so that the leaf's wire
 # grows little
@@ -310,9 +373,13 @@ proc eco_stitch {flop neighbour accept} {
   [$flop findITerm CLK] connect [eco_pin_net $local CLK]
   [$flop findITerm SE] connect [eco_pin_net $local SE]
   set next_si [dict get $successor [$neighbour getName]]
-  [$flop findITerm SI] connect [$next_si getNet]
-  $next_si disconnect
-  $next_si connect [eco_pin_net $flop QN]
+  set link_in [eco_pin_net $neighbour QN]
+  set scan_load [eco_scan_load $link_in]
+  [$flop findITerm SI] connect $link_in
+  $scan_load disconnect
+  $scan_load connect [eco_pin_net $flop QN]
+  eco_link_buffer $neighbour [$flop findITerm SI]
+  eco_link_buffer $flop $scan_load
   set chain [dict get $chain_of [$neighbour getName]]
   dict incr chain_length $chain
   lassign [$flop getLocation] fx fy

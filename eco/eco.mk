@@ -27,7 +27,18 @@ ECO_ENDPOINT_MARGIN = 25
 # had estimated within the 320 ps limit (runs/eco1.rst)
 ECO_NET_SLEW_MARGIN = 25
 
-.PHONY: eco-src eco-test eco-synth eco-patch eco-layout eco-checks eco1-design eco-signoff FLOW_FORCE
+# Hold the standing nets as special wiring in the ECO's routing, which the
+# router never reroutes, and after each round check every rule in the
+# database on 40 um tiles around the routed nets, where the held nets are
+# ordinary wiring again; free the held nets that the router or the check
+# puts violations against, up to three rounds. Held dont-touch instead, the
+# standing nets were rerouted where the router met violations (119 of them
+# in the eighth ECO run, runs/eco1.rst).
+ECO_HOLD = special
+ECO_ROUTE_ROUNDS = 3
+ECO_CHECK_TILE = 40
+
+.PHONY: eco-slew eco-src eco-test eco-synth eco-patch eco-layout eco-checks eco1-design eco-signoff FLOW_FORCE
 
 # Copy the committed tree and apply the patch to the copy
 $(ECO_DIR)/src.sha: FLOW_FORCE
@@ -75,7 +86,7 @@ $(ECO_STAMPS)/edit.sha: $(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FLOW_FO
 	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_INPUTS_EDIT),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ENDPOINT_MARGIN) $(ECO_NET_SLEW_MARGIN) $(FLOW_CORES))
 
 $(ECO_STAMPS)/route.sha: $(ECO_STAMPS)/edit.sha FLOW_FORCE
-	$(call flow_stamp,$(ECO_STAMPS)/edit.sha $(ECO_INPUTS_ROUTE),$(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
+	$(call flow_stamp,$(ECO_STAMPS)/edit.sha $(ECO_INPUTS_ROUTE),$(ECO_HOLD) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_TILE) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
 
 $(ECO_RESULTS)/6_0_eco_grt.odb: $(ECO_STAMPS)/edit.sha $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/patch.json
 	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
@@ -93,7 +104,7 @@ $(ECO_RESULTS)/6_0_eco_grt.odb: $(ECO_STAMPS)/edit.sha $(ECO_RESULTS)/1_2_yosys.
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/route.sha $(ECO_RESULTS)/6_0_eco_grt.odb
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ECO_ROUTE_CORES) \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) ECO_ROUTE_MODE=held ECO_SOURCE=$(FLOW_RESULTS) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) ECO_ROUTE_MODE=held ECO_HOLD=$(ECO_HOLD) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CHECK_TILE=$(ECO_CHECK_TILE) ECO_SOURCE=$(FLOW_RESULTS) \
 	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	@test -s $(ECO_RESULTS)/6_1_fill.odb -a -s $(ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "eco: the held-wire routing wrote no 6_1_fill.odb and .sdc in $(ECO_RESULTS)"; exit 1; }
@@ -103,6 +114,13 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/route.sha $(ECO_RESULTS)/6_0_eco_grt.o
 	$(PYTHON) $(ECO_ROOT)/scripts/gds_untime.py $@
 
 eco-layout: $(ECO_RESULTS)/6_final.gds
+
+# Judge slew and capacitance on a scratch extraction of the routed ECO,
+# which writes no database, before sign-off reads the layout
+eco-slew:
+	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_SLEW_ODB=$(ECO_RESULTS)/6_final.odb ECO_SLEW_SPEF=$(ECO_DIR)/slew.spef \
+	  RUN_SCRIPT=$(ECO_ROOT)/scripts/eco_slew.tcl RUN_LOG_NAME_STEM=6_2_eco_slew run
 
 # Run the project's checks on the ECO's layout, netlist and patched RTL; a
 # failing check does not stop the others. The floorplan and chain check
@@ -115,6 +133,8 @@ eco-checks: eco-src
 	cd $(ECO_ROOT) && CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_UTILIZATION_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  CHECK_BASE_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_CONFIG="flow/config.mk flow/floorplan.mk flow/place.mk flow/route.mk" \
 	  openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl || { echo "eco: floorplan and chain check FAILED"; status=1; }; \
+	echo "eco: slew on a scratch extraction"; \
+	$(MAKE) --no-print-directory eco-slew ECO_NAME=$(ECO_NAME) || { echo "eco: slew FAILED"; status=1; }; \
 	echo "eco: scan shift"; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ECO_RESULTS)/6_final.v SCAN_DIR=$(ECO_DIR)/scan || { echo "eco: scan shift FAILED"; status=1; }; \
 	echo "eco: four-state reset simulation of the patched RTL"; \

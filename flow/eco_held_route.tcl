@@ -48,14 +48,23 @@ set new_cells [map_cells $block [split [string trim [read $input]] "\n"]]
 close $input
 puts "eco_held_route: $new_cells new or resized cells, [dict size $keepouts] layer bins under them"
 
-# Make every other wired net special, its wiring special wires, so that the
-# router keeps it as it stands. The router checks no corner-to-corner
-# spacing against special wiring (34 marks on M2 and M3 in the third ECO
-# run, runs/eco1.rst); held dont-touch instead, the nets cost 35 GB and
-# 3,008 violations after the first pass. Free each net whose wiring overlaps a new
-# cell on a layer that the cell draws on, and route it with the ECO's: a
-# held wire there shorts to the cell's pins or inner metal, and the router
-# does not check held wires against the cells under them.
+# Hold every other wired net as it stands. ECO_HOLD "dont_touch" keeps its
+# wiring as ordinary wiring on a dont-touch net, which the router checks
+# every rule against; "special" makes the net special, its wiring special
+# wires, which the router checks no corner-to-corner spacing against (34,
+# 88 and 1 marks on M2, M3 and M4 in the seventh ECO run, runs/eco1.rst).
+# The router may still reroute a dont-touch net in a region with
+# violations, so the seven clock nets that carry a non-default rule stay
+# special: read from the DEF, three of them broke their rule's spacing to
+# the supply rails, and the router rerouted six of them and 38 more held
+# nets around them (eighth ECO run). Free each net whose wiring overlaps a
+# new cell on a layer that the cell draws on, and route it with the ECO's:
+# a held wire there shorts to the cell's pins or inner metal, and the
+# router does not check held wires against the cells under them.
+set hold [setting ECO_HOLD]
+if {$hold ni {dont_touch special}} {
+  error "eco_held_route: ECO_HOLD is '$hold', not dont_touch or special"
+}
 set held 0
 set shape_count 0
 set unwired {}
@@ -87,6 +96,12 @@ foreach net [$block getNets] {
     lappend freed $name
     continue
   }
+  if {$hold eq "dont_touch" && [$net getNonDefaultRule] eq "NULL"} {
+    $net setDoNotTouch 1
+    incr shape_count [llength $shapes]
+    incr held
+    continue
+  }
   set special [odb::dbSWire_create $net ROUTED]
   foreach shape $shapes {
     switch -- [lindex $shape 0] {
@@ -105,7 +120,7 @@ foreach net [$block getNets] {
   $net setSpecial
   incr held
 }
-puts "eco_held_route: $held nets held as special wiring, $shape_count shapes, [llength $freed] nets freed where they cross new cells"
+puts "eco_held_route: $held nets held ([string map {_ -} $hold]), $shape_count shapes, [llength $freed] nets freed where they cross new cells"
 set output [open [setting ECO_FREED] w]
 puts $output [join $freed "\n"]
 close $output

@@ -31,13 +31,85 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 progress "reading"
 
+# Name the held nets that violations put against routed ones, with the
+# first such violation, and count those between held nets or supply
+# wiring alone
+proc read_offenders {report routed} {
+  global block
+  set offenders {}
+  set standing 0
+  foreach entry [lrange [split [string map [list "violation type: " \x01] $report] \x01] 1 end] {
+    set type [lindex [split $entry "\n"] 0]
+    set layer "?"
+    regexp {on Layer (\S+)} $entry -> layer
+    set sources [lmap {- name} [regexp -all -inline {net:(\S+)} $entry] {set name}]
+    if {![llength [lmap name $sources {expr {[dict exists $routed $name] ? $name : [continue]}}]]} {
+      incr standing
+      continue
+    }
+    foreach name $sources {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name] && ![dict exists $offenders $name]} {
+        dict set offenders $name "$type on $layer with [join $sources { and }]"
+      }
+    }
+  }
+  return [list $offenders $standing]
+}
+
+# Run the router's rule check in the database on each tile of the die that
+# the named nets' wiring touches, tiles overlapping by a micron, and
+# collect the marks in one report
+proc check_tiles {names path} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set size [expr {int($::env(ECO_CHECK_TILE) * $dbu)}]
+  set die [$block getDieArea]
+  set tiles {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      if {[lindex $shape 0] ne "segment"} {
+        continue
+      }
+      lassign $shape - - x1 y1 x2 y2
+      for {set i [expr {$x1 / $size}]} {$i <= $x2 / $size} {incr i} {
+        for {set j [expr {$y1 / $size}]} {$j <= $y2 / $size} {incr j} {
+          dict set tiles "$i $j" 1
+        }
+      }
+    }
+  }
+  set output [open $path w]
+  set index 0
+  foreach tile [lsort -dictionary [dict keys $tiles]] {
+    lassign $tile i j
+    set box [list [expr {max([$die xMin], $i * $size - $dbu)}] [expr {max([$die yMin], $j * $size - $dbu)}] \
+      [expr {min([$die xMax], ($i + 1) * $size + $dbu)}] [expr {min([$die yMax], ($j + 1) * $size + $dbu)}]]
+    set tile_file $path.tile
+    set marker eco_check_[incr index]
+    drt::check_drc -box $box -output_file $tile_file -marker_name $marker
+    set input [open $tile_file]
+    puts -nonewline $output [read $input]
+    close $input
+    file delete $tile_file
+    odb::dbMarkerCategory_destroy [$block findMarkerCategory $marker]
+  }
+  close $output
+  puts "eco_route: rule check on [dict size $tiles] tiles of $::env(ECO_CHECK_TILE) um"
+}
+
 # Route only the ECO's nets among held wires: the scratch session reads
-# the DEF, holds every other net as special wiring and routes the listed
-# nets, and their wiring is copied back here
+# the DEF, holds every other net (ECO_HOLD) and routes the listed nets, and
+# their wiring is copied back here
 set mode $::env(ECO_ROUTE_MODE)
 if {$mode eq "held"} {
   set flow_dir [file dirname [info script]]
   source $flow_dir/eco_splice.tcl
+  source $flow_dir/eco_shapes.tcl
   set ::env(ECO_TECH_LEF) $::env(TECH_LEF)
   set ::env(ECO_LEFS) [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   set ::env(ECO_DEF_IN) $::env(OBJECTS_DIR)/6_0_eco_patched.def
@@ -56,13 +128,21 @@ if {$mode eq "held"} {
   progress "standing wiring compared before routing"
 
   # Route, and where the router leaves violations against held nets, route
-  # those nets again with the ECO's. A held wire that crosses a new cell's
-  # pins, where fill stood, cannot move while it is held.
+  # those nets again with the ECO's, naming each with the violation that
+  # frees it. A violation between held nets alone, or a held net and the
+  # supply wiring, is the router's reading of standing wiring that the
+  # release's own check passed, and frees nothing. A held wire that crosses
+  # a new cell's pins, where fill stood, cannot move while it is held. A
+  # dont-touch held net that the router reroutes all the same is named, and
+  # its new wiring is copied with the ECO's, since the ECO's wiring was
+  # routed against it.
   set names [read_names $::env(RESULTS_DIR)/6_0_eco_nets.txt]
   set ::env(ECO_NETS) $::env(OBJECTS_DIR)/6_0_eco_route_nets.txt
   set ::env(ECO_CELLS) $::env(RESULTS_DIR)/6_0_eco_cells.txt
   set ::env(ECO_FREED) $::env(OBJECTS_DIR)/6_0_eco_freed.txt
+  set rounds $::env(ECO_ROUTE_ROUNDS)
   set freed {}
+  set moved {}
   for {set round 1} {1} {incr round} {
     set output [open $::env(ECO_NETS) w]
     puts $output [join $names "\n"]
@@ -76,21 +156,53 @@ if {$mode eq "held"} {
         lappend freed $name
       }
     }
+    if {$::env(ECO_HOLD) eq "dont_touch"} {
+      set rule_nets [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
+      set output [open $::env(ECO_NETS) w]
+      puts $output [join [concat $names $rule_nets] "\n"]
+      close $output
+      set moved_file $::env(OBJECTS_DIR)/6_0_eco_moved_$round.txt
+      exec $::env(PYTHON_EXE) $flow_dir/../scripts/eco_wires.py --held-only --moved $moved_file \
+        $::env(ECO_DEF_IN) $::env(ECO_DEF_OUT) $::env(ECO_NETS) >@ stdout 2>@ stderr
+      foreach name [read_names $moved_file] {
+        if {$name ne ""} {
+          puts "eco_route: round $round: the router rerouted held net $name"
+          lappend names $name
+          lappend moved $name
+        }
+      }
+      progress "held wiring compared after round $round"
+    }
     set drc_file [open $::env(ECO_DRC_REPORT)]
     set report [read $drc_file]
     close $drc_file
     set routed [dict create {*}[concat {*}[lmap name $names {list $name 1}]]]
-    set offenders {}
-    foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $routed $name]} {
-        dict set offenders $name 1
-      }
-    }
+    lassign [read_offenders $report $routed] offenders standing
     set violations [regexp -all {violation type:} $report]
-    puts "eco_route: round $round: $violations violations, [dict size $offenders] of them against held nets, [llength $freed] nets freed where they cross new cells so far"
-    if {$violations == 0 || [dict size $offenders] == 0 || $round == 3} {
+    puts "eco_route: round $round: $violations violations, $standing of them between held nets or held and supply wiring alone, [dict size $offenders] held nets against routed ones, [llength $freed] nets freed where they cross new cells so far"
+
+    # Check every rule around the routed nets in the database, with the
+    # held nets as ordinary wiring again, since the router checks no
+    # corner-to-corner spacing against the special wiring that holds them
+    if {$::env(ECO_CHECK_TILE) > 0} {
+      splice_routed $::env(ECO_DEF_OUT) $names
+      set check_file $::env(REPORTS_DIR)/6_0_eco_check_$round.rpt
+      check_tiles $names $check_file
+      set check_input [open $check_file]
+      set check_report [read $check_input]
+      close $check_input
+      lassign [read_offenders $check_report $routed] check_offenders check_standing
+      set marks [regexp -all {violation type:} $check_report]
+      incr violations $marks
+      set offenders [dict merge $check_offenders $offenders]
+      puts "eco_route: round $round: the database check marks $marks violations, $check_standing of them between held nets or held and supply wiring alone, [dict size $check_offenders] held nets against routed ones"
+      progress "database check, round $round"
+    }
+    if {$violations == 0 || [dict size $offenders] == 0 || $round == $rounds} {
       break
+    }
+    dict for {name reason} $offenders {
+      puts "eco_route: round $round frees held net $name: $reason"
     }
     lappend names {*}[dict keys $offenders]
   }
@@ -98,7 +210,10 @@ if {$mode eq "held"} {
   set output [open $::env(RESULTS_DIR)/6_0_eco_routed_nets.txt w]
   puts $output [join $names "\n"]
   close $output
-  puts "eco_route: wiring of [llength $names] nets copied from the held-wire router, [llength $freed] of them freed where they crossed new cells"
+  puts "eco_route: wiring of [llength $names] nets copied from the held-wire router, [llength $freed] of them freed where they crossed new cells, [llength $moved] held nets that the router rerouted"
+  set output [open $::env(RESULTS_DIR)/6_0_eco_moved.txt w]
+  puts $output [join $moved "\n"]
+  close $output
   set output [open $::env(RESULTS_DIR)/6_0_eco_freed.txt w]
   puts $output [join $freed "\n"]
   close $output

@@ -250,6 +250,85 @@ from the second run on and never extracts.
        ``record``; goals pass with 665 nets rerouted against 672; setup
        +4.6 ps, hold +2.8 ps
 
+Routing against fully checked wiring
+------------------------------------
+
+Runs 8 and 9 take the corner-spacing marks at their cause, the router's
+blindness to corner spacing against special wiring, and the slew at the
+end of the longest scan link. Both start from the same edit (variant
+``base_eco1c``), which changes the scan stitching:
+
+* each new flop goes in at the neighbour's end of its link, in front of
+  the link's scan-only repair buffers (``eco_scan_load`` in
+  ``eco/count_max.tcl``). Stitched at the far end, after those buffers, the
+  new flops' links reached 179 um in and 274 um out;
+* every link over 40 um gets a ``BUFx4f`` at its midpoint: 16 buffers on
+  links of 49 to 205 um;
+* 287 cells added, 3 resized, none moved or removed; 368 ECO nets, and 347
+  held nets freed where they cross new cells before the first round. The
+  bound on rerouted nets derived before routing is 368 + 347 = 715.
+
+Run 8: dont-touch held nets, run to its end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Method: every held net keeps its wiring as ordinary wiring and is set
+dont-touch (``ECO_HOLD = dont_touch``), so that the router checks every
+rule against it; the router runs its 20 passes alone on the machine on 8
+threads, and the stage compares the router's output with its input for
+every held net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - try
+     - router's count by pass
+     - result
+   * - 8a
+     - 2,755, 95, 51, 8, 8, 3, 3 (passes 0 to 6; 12 min 25 s and 11 min
+       54 s for the first two, under a minute each after), peak 37.3 GB
+     - the last 3 lie between supply rails and three clock nets with a
+       non-default rule, none routed by the ECO; stopped, since the round
+       would have freed those clock nets
+   * - 8b
+     - the same 20 passes to 3 left, 30 min 57 s in all
+     - the router rerouted 44 held nets, among them the clock trunks
+       ``clk_trunk_net0`` to ``clk_trunk_net2`` and ``clk_apb``, around those
+       3 violations in the die's south-west corner; the comparison failed
+   * - 8c
+     - clock nets with a non-default rule (7) held as special wiring, the
+       rest dont-touch: 2,806, 116, 42, 15, 15, 11, then 11 to the 20th
+       pass; round 1 took 29 min 55 s, peak 36.3 GB
+     - the router rerouted 119 held nets (8 of them clock leaves and gated
+       clocks) where it met violations, and its last 11 violations lie
+       between held nets alone, one of them a short between ``_188_``, which
+       it had rerouted, and ``_190_`` on M2; the stage stopped at the
+       comparison
+   
+The router does not keep dont-touch nets: it rips them up and reroutes them
+in any region where it has violations. The method does not hold the
+standing wiring, so it leaves the ECO no layout to judge.
+
+Run 9: special wiring with a database check after each round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Method, stated before the run: the held nets are special wiring again,
+which the router never reroutes (``ECO_HOLD = special``). After each
+round, the stage copies the routed nets' wiring into the database, where
+every held net is ordinary wiring, and runs the router's own rule check
+(``drt::check_drc``) on each 40 um tile of the die that the routed nets'
+wiring touches (``ECO_CHECK_TILE``). A mark between a routed net and a held
+net frees that held net into the next round, named in the log with the
+mark; marks between held nets or supply wiring alone free nothing. Up to
+three rounds (``ECO_ROUTE_ROUNDS``).
+
+On the seventh run's layout the same check, on 25 tiles in 348 s at
+9.9 GB, marks 1,253 violations: 136 corner-spacing marks on M2, M3 and M4
+between a routed and a held net, where sign-off's ``routing`` read 123, and
+120 held nets against routed ones; the other 1,081 lie between held nets
+or a held net and the supply alone, on a database whose own release passes
+sign-off's ``routing``, so they free nothing.
+
 The stage's time
 ----------------
 

@@ -29,11 +29,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# Reroute no more nets than the ECO's own: the 355 nets that the edit and
-# repair change (6_0_eco_nets.txt beside the ECO's results) and the 317 held
+# Reroute no more nets than the ECO's own: the 368 nets that the edit and
+# repair change (6_0_eco_nets.txt beside the ECO's results) and the 347 held
 # nets whose wiring crosses a new cell on the cell's layers or within a
 # track of its pins, which the held-wire router frees before its first
-# round (6_0_eco_freed.txt), 672 in all (runs/eco1.rst)
+# round (6_0_eco_freed.txt), 715 in all (runs/eco1.rst)
 [[goal]]
 figure = "nets_rerouted"
-max = 672
+max = 715
