@@ -57,6 +57,30 @@ proc read_offenders {report routed} {
   return [list $offenders $standing]
 }
 
+# Count the marks on routed nets by type and by what they lie against
+proc count_kinds {report routed} {
+  set kinds {}
+  foreach entry [lrange [split [string map [list "violation type: " \x01] $report] \x01] 1 end] {
+    set type [lindex [split $entry "\n"] 0]
+    set sources [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $entry] {set name}]]
+    set mine [lmap name $sources {expr {[dict exists $routed $name] ? $name : [continue]}}]
+    if {![llength $mine]} {
+      continue
+    }
+    if {[llength $sources] == 1} {
+      set against "one net"
+    } elseif {[lsearch -exact $sources VDD] >= 0 || [lsearch -exact $sources VSS] >= 0} {
+      set against supply
+    } elseif {[llength $mine] == [llength $sources]} {
+      set against routed
+    } else {
+      set against held
+    }
+    dict incr kinds "$type against $against"
+  }
+  return [join [lmap {kind count} $kinds {set kind "$count $kind"}] ", "]
+}
+
 # Run the router's rule check in the database on each tile of the die that
 # the named nets' wiring touches, tiles overlapping by a micron, and
 # collect the marks in one report
@@ -182,8 +206,11 @@ if {$mode eq "held"} {
     puts "eco_route: round $round: $violations violations, $standing of them between held nets or held and supply wiring alone, [dict size $offenders] held nets against routed ones, [llength $freed] nets freed where they cross new cells so far"
 
     # Check every rule around the routed nets in the database, with the
-    # held nets as ordinary wiring again, since the router checks no
-    # corner-to-corner spacing against the special wiring that holds them
+    # held nets as ordinary wiring again. The router's own passes leave
+    # corner-to-corner marks that this check finds, against held nets and
+    # between routed nets alike, so freeing the held nets that they name
+    # (ECO_CHECK_FREES) did not clear them (ninth ECO run): the check
+    # reports the marks that sign-off will judge.
     if {$::env(ECO_CHECK_TILE) > 0} {
       splice_routed $::env(ECO_DEF_OUT) $names
       set check_file $::env(REPORTS_DIR)/6_0_eco_check_$round.rpt
@@ -193,9 +220,12 @@ if {$mode eq "held"} {
       close $check_input
       lassign [read_offenders $check_report $routed] check_offenders check_standing
       set marks [regexp -all {violation type:} $check_report]
-      incr violations $marks
-      set offenders [dict merge $check_offenders $offenders]
       puts "eco_route: round $round: the database check marks $marks violations, $check_standing of them between held nets or held and supply wiring alone, [dict size $check_offenders] held nets against routed ones"
+      puts "eco_route: round $round: marks on routed nets by kind: [count_kinds $check_report $routed]"
+      if {$::env(ECO_CHECK_FREES)} {
+        incr violations $marks
+        set offenders [dict merge $check_offenders $offenders]
+      }
       progress "database check, round $round"
     }
     if {$violations == 0 || [dict size $offenders] == 0 || $round == $rounds} {
