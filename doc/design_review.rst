@@ -333,19 +333,26 @@ by their plusargs.
        net equal to the release's before routing and after the splice
        (101,224 and 100,922 in the third ECO run), and failing on a copy
        with one standing net moved; the round of 672 nets took 12 min at
-       f78bbd2 (``runs/eco1.rst``). Open: the router checks no corner
-       spacing against held wiring, and sign-off's ``drc`` and ``routing``
-       find corner-to-corner marks between the ECO's wires and held ones
-       (``runs/eco1.rst``, ``runs/release_110.rst``).
+       f78bbd2 (``runs/eco1.rst``). Open: sign-off's ``drc`` and
+       ``routing`` find corner-to-corner marks at the ECO's wires, which the
+       router's passes leave between two routed nets as well as against
+       held ones; holding the standing nets dont-touch let the router
+       reroute 119 of them, and freeing the held nets that the database
+       check names left 133 marks (runs 8 and 9, ``runs/eco1.rst``). Listed
+       in ``signoff/pending``.
    * - E3
      - The new flops come in as plain flops on no chain, and eight on one
        chain break the balance of the chains of 975 and 976.
      - high
      - Each new flop is a scan flop stitched after the nearest ungated flop
        on a chain of 975, one in each of eight such chains, and clocked from
-       the nearest ungated ``clk_core`` leaf.
+       the nearest ungated ``clk_core`` leaf. It goes in at the neighbour's
+       end of the link, ahead of the link's scan buffers, and links over
+       40 um get a midpoint buffer.
      - floorplan and chain check (chains 975 to 976) and scan shift on the
-       ECO's layout and netlist (``runs/eco1.rst``, ``runs/release_110.rst``)
+       ECO's layout and netlist; ``make eco-slew`` on a scratch extraction,
+       162.3 ps at most on the ninth run's links, failing the seventh run's
+       at 359.5 ps (``runs/eco1.rst``, ``runs/release_110.rst``)
    * - E4
      - A cone copy removes the old gates, and ``[frozen]`` placement counts
        a removed cell as a change.

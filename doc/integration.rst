@@ -413,6 +413,11 @@ differ by one flop at most. Chain 15 runs through the ``clk_apb`` flops in a
 serpentine. No chain ends on a flop that samples the other clock domain.
 Every ``scan_out`` is driven by a buffer of its own beside its pin.
 
+In release 1.1 the ECO's eight flops join eight chains of 975, so chains 0
+to 14 hold 975 or 976 flops. Each new flop goes in right after its scan
+neighbour, ahead of the link's scan buffers, and each link over 40 um has a
+``BUFx4f`` at its midpoint (``eco_count_max_scan_link1`` to ``16``).
+
 ``scan_en`` reaches every scan flop's scan enable and every clock gate's test
 enable through a buffer tree that ``flow/scan_enable.tcl`` builds from the
 placed pins, with a leaf buffer for each group of up to 32 pins within 30 um
@@ -497,9 +502,9 @@ Sign-off status
 
 Release 1.1 (``signoff/tnr_eco1.toml``, variant ``base_eco1``) is **not
 signed off**: its ``drc`` and ``routing`` checks find corner-to-corner
-spacing marks between the ECO's wires and standing ones, and one scan input
-of a new flop sees 359.5 ps of slew against 320 ps (:doc:`release`,
-``runs/release_110.rst``). Take release 1.0.1 for tape-out until 1.1 passes.
+spacing marks at the ECO's wires, which stand in ``signoff/pending``
+(:doc:`release`, ``runs/eco1.rst``, ``runs/release_110.rst``). Take
+release 1.0.1 for tape-out until 1.1 passes.
 
 The block is **signed off** at release 1.0.1. One ``make signoff`` from a
 clean checkout of commit de12b65 exited 0 with SIGNOFF PASS and every

@@ -16,18 +16,22 @@ lowered ceiling takes effect in the first frame started after the write.
 
 The change is ``eco/count_max.patch`` on the frozen RTL, model and bench, and
 a scripted stage on release 1.0.1's routed database (``make eco-layout``,
-variant ``base_eco1``): 278 cells added, none moved or removed, eight scan
-flops in eight chains of 975, and the ECO's nets routed among the standing
-wiring, which stays as release 1.0.1 left it. Its sign-off configuration is
-``signoff/tnr_eco1.toml``. The release run is ``runs/release_110.rst``, from
-a clean checkout of commit 3cf92ee, whose ECO stage is f78bbd2's; the ECO's runs are ``runs/eco1.rst``.
+variant ``base_eco1``): 287 cells added, none moved or removed, eight scan
+flops in eight chains of 975, each at its scan neighbour's end of the link,
+with a buffer at the midpoint of each link over 40 um, and the ECO's nets
+routed among the standing wiring, which stays as release 1.0.1 left it. Its
+sign-off configuration is ``signoff/tnr_eco1.toml``. The release runs are in
+``runs/release_110.rst``: from clean checkouts of 3cf92ee (the seventh ECO
+run's stage) and de05220 (the stage as it stands); the ECO's runs are
+``runs/eco1.rst``.
 
 Status
 ~~~~~~
 
 Release 1.1 is **not signed off**. In the clean run at 3cf92ee release
 1.0.1's configuration passed and the ECO's failed three checks with 26
-passing (``runs/release_110.rst``, ``runs/eco1.rst``):
+passing (``runs/release_110.rst``, ``runs/eco1.rst``). The ninth ECO run
+fixed the scan link's slew; the corner marks stand in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -35,25 +39,25 @@ passing (``runs/release_110.rst``, ``runs/eco1.rst``):
 
    * - check
      - best figure
-     - cause
+     - cause and state
    * - ``drc``, ``routing``
      - 11 M2.S.6 and 23 M3.S.6 marks; 34, 88 and 1 corner-spacing marks
-       on M2, M3 and M4
-     - each mark lies between a net that the ECO routed and a standing net.
-       The router holds the standing nets as special wiring and checks no
-       corner-to-corner spacing against it; a routing rule at twice the
-       spacing and dont-touch nets did not converge in the stage's time.
+       on M2, M3 and M4 (seventh ECO run)
+     - the detailed router's passes leave corner-to-corner placements that
+       its own rule check finds in the database, between two routed nets as
+       well as against standing ones. Holding the standing nets as special
+       wiring, holding them dont-touch and freeing the ones that the check
+       names left them. Open in ``signoff/pending``.
    * - ``electrical``
-     - 359.5 ps of slew at ``regs/count_max[3]``'s scan input, against
-       320 ps
-     - the scan link from the new flop's neighbour is buffered from the
-       global route's estimate, and the repair's buffer stands 190 um from
-       the flop
+     - 359.5 ps of slew at ``regs/count_max[3]``'s scan input against
+       320 ps (seventh run); 162.3 ps at most on the ninth run's links, on a
+       scratch extraction
+     - the new flop was stitched at the far end of a long link. Each new
+       flop now goes in at its neighbour's end, and links over 40 um get a
+       midpoint buffer.
 
-Every other check passes on the ECO's layout, among them ``slack`` (setup
-+4.6 ps at SS, hold +2.8 ps at FF), ``lvs``, ``equiv``, ``bench``,
-``gatesim``, ``frozen`` and the goals (0 cells moved or removed, 665 nets
-rerouted against the bound of 672 derived from the ECO's own nets).
+The clean run at de05220 (``runs/release_110.rst``) gives the figures of
+the stage as it stands.
 
 Release 1.0.1
 -------------

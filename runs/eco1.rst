@@ -291,20 +291,21 @@ every held net.
        non-default rule, none routed by the ECO; stopped, since the round
        would have freed those clock nets
    * - 8b
-     - the same 20 passes to 3 left, 30 min 57 s in all
+     - the same passes, held violations freeing nothing: 3 left at the 20th
+       pass, 30 min 0 s in the router, peak 36.3 GB
      - the router rerouted 44 held nets, among them the clock trunks
        ``clk_trunk_net0`` to ``clk_trunk_net2`` and ``clk_apb``, around those
        3 violations in the die's south-west corner; the comparison failed
    * - 8c
      - clock nets with a non-default rule (7) held as special wiring, the
        rest dont-touch: 2,806, 116, 42, 15, 15, 11, then 11 to the 20th
-       pass; round 1 took 29 min 55 s, peak 36.3 GB
+       pass; 28 min 16 s in the router, peak 36.0 GB
      - the router rerouted 119 held nets (8 of them clock leaves and gated
        clocks) where it met violations, and its last 11 violations lie
        between held nets alone, one of them a short between ``_188_``, which
        it had rerouted, and ``_190_`` on M2; the stage stopped at the
        comparison
-   
+
 The router does not keep dont-touch nets: it rips them up and reroutes them
 in any region where it has violations. The method does not hold the
 standing wiring, so it leaves the ECO no layout to judge.
@@ -328,6 +329,62 @@ between a routed and a held net, where sign-off's ``routing`` read 123, and
 120 held nets against routed ones; the other 1,081 lie between held nets
 or a held net and the supply alone, on a database whose own release passes
 sign-off's ``routing``, so they free nothing.
+
+Result (b65a00a, variant ``base_eco1c``, alone on the machine, routing on 8
+threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - round
+     - router
+     - database check
+   * - 1
+     - 368 ECO nets and 347 freed held nets; 0 violations at its last pass,
+       round of 9 min 55 s, peak 17.7 GB
+     - 19 tiles, 3 min 38 s, 9.4 GB: 1,035 marks, 860 of them between held
+       nets or against the supply alone; 124 held nets freed, 123 by a
+       corner-spacing mark (87 on M3, 36 on M2) and 1 by an end-of-line
+       keep-out
+   * - 2
+     - 839 nets; 0 violations at its last pass, round of 10 min 58 s, peak
+       19.2 GB
+     - 21 tiles, 4 min 6 s: 1,097 marks, no held net against a routed
+       one; on the routed nets 133 corner-spacing marks between two routed
+       nets, 1 end-of-line keep-out between two, and 49 marks on a single
+       routed net's own shapes
+
+The freed nets were rerouted where they stood: held net ``_002_`` and the
+ECO's ``eco_count_max_live_d0`` meet at (30.474, 4.919) um on M3 in round 2
+as ``_002_`` and ``eco_count_max_live_d1`` did in the seventh run, between
+``_002_``'s via at its pin and the ECO net's via next to it. The router's
+passes see no corner spacing there between two nets that it routes itself,
+so holding the standing wiring is not the cause, and freeing its nets only
+reroutes them (839 nets against the bound of 715). The stage took 35 min 25
+s (routing 29 min 38 s of it, peak 20.2 GB).
+
+The scan links of this edit pass: on a scratch extraction of the layout
+(``make eco-slew``, ``scripts/eco_slew.tcl``, which writes no database) the
+worst slew on a new flop's or link buffer's pin is 162.3 ps, at
+``eco_count_max_scan_link8``'s input, and the slow corner has 0 slew and 0
+capacitance violators. The same check on the seventh run's layout fails at
+359.5 ps, as sign-off did::
+
+   eco_slew: regs/count_max\[3\]$_SDFFE_PP1P_/SI                            359.5 ps
+   eco_slew: 1 slew and 0 capacitance violators at the slow corner
+   eco_slew: FAIL
+
+The stage as it stands
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the ninth run the stage keeps the held nets as special wiring, frees
+a held net only where the router reports a violation against it, and runs
+the database check after each round to report the marks by kind
+(``ECO_CHECK_FREES = 0``). The corner-spacing marks stand in
+``signoff/pending`` as ``tnr_eco1:routing`` and ``tnr_eco1:drc``, with the
+three methods above: special wiring (run 7), dont-touch nets (run 8) and
+special wiring with freeing by the database check (run 9).
 
 The stage's time
 ----------------
@@ -460,10 +517,12 @@ The bound comes from the ECO's own nets, before routing: the nets whose
 pins the edit and repair change (``6_0_eco_nets.txt``) and the held nets
 whose wiring crosses a new cell on a layer that the cell draws on, or passes
 within a pitch of its pins on the layer above them
-(``6_0_eco_freed.txt``). At f78bbd2 these are 355 and 317, and
-``signoff/tnr_eco1.toml`` bounds ``nets_rerouted`` at 672. The router's
-later rounds free any held net that it reports a violation against; such a
-net is beyond the bound.
+(``6_0_eco_freed.txt``). At f78bbd2 these were 355 and 317 (bound 672).
+With the scan links stitched at the neighbour's end and their midpoint
+buffers (b65a00a) they are 368 and 347, and ``signoff/tnr_eco1.toml``
+bounds ``nets_rerouted`` at 715. The router's later rounds free any held
+net that it reports a violation against; such a net is beyond the bound and
+is named in the stage's log with the violation.
 
 .. image:: eco1_cells.png
    :width: 400

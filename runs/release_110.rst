@@ -28,7 +28,11 @@ Attempts
        seventh ECO run's sign-off shared the machine. Not a result.
    * - 3cf92ee
      - 02:46:03
-     - running alone on the machine; see below
+     - exit 2 after 2 h 53 min 13 s; see below
+   * - de05220
+     - 08:53:44
+     - the stage as it stands after the ninth ECO run, alone on the
+       machine; see `Run at de05220`_
 
 Steps
 -----
@@ -157,3 +161,19 @@ Not run
 ``signoff run signoff/tnr_eco1.toml --release`` and ``make handoff`` from
 the ECO's database did not run in this session, so the ECO's views have no
 sums yet.
+
+Run at de05220
+--------------
+
+Commit de05220 holds the ECO stage after the ninth ECO run
+(``runs/eco1.rst``): each new flop at its scan neighbour's end of the link
+with midpoint buffers on links over 40 um, the standing nets held as special
+wiring, and the database rule check reporting its marks without freeing
+held nets. ``signoff/pending`` lists the ECO's corner marks
+(``tnr_eco1:routing``, ``tnr_eco1:drc``). The run was started at 08:53:44
+from a fresh clone with an empty ``build/``, alone on the machine::
+
+   git clone REPOSITORY tnr && cd tnr     # at de05220
+   make signoff
+
+Its verdict is not in this record yet.

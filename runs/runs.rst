@@ -195,6 +195,18 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router; 34 DRC and 120 routing-check corner-spacing marks
      - 14,297 routed
      - eco1.rst
+   * - base_eco1c, count ceiling ECO, ninth run (b65a00a): scan links at
+       the neighbour's end with midpoint buffers; two rounds, 124 held
+       nets freed by the database check
+     - ECO repair, estimated from the global route
+     - +5.0
+     - 0
+     - +2.8
+     - 0
+     - 0 router; 133 corner-spacing marks between routed nets in the
+       database check
+     - not read
+     - eco1.rst
    * - base_eco, ECO trial on the release run's layout, incremental
        routing; repair done, routing stopped
      - ECO repair, extracted, new nets unrouted
