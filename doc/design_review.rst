@@ -334,12 +334,11 @@ by their plusargs.
        (101,224 and 100,922 in the third ECO run), and failing on a copy
        with one standing net moved; the round of 672 nets took 12 min at
        f78bbd2 (``runs/eco1.rst``). Open: sign-off's ``drc`` and
-       ``routing`` find corner-to-corner marks at the ECO's wires, which the
-       router's passes leave between two routed nets as well as against
+       ``routing`` find corner-to-corner marks between the ECO's wires and
        held ones; holding the standing nets dont-touch let the router
-       reroute 119 of them, and freeing the held nets that the database
-       check names left 133 marks (runs 8 and 9, ``runs/eco1.rst``). Listed
-       in ``signoff/pending``.
+       reroute 119 of them, and freeing the held nets that a database
+       check names halved the marks in two rounds (runs 8 and 9,
+       ``runs/eco1.rst``). Listed in ``signoff/pending``.
    * - E3
      - The new flops come in as plain flops on no chain, and eight on one
        chain break the balance of the chains of 975 and 976.

@@ -43,11 +43,11 @@ fixed the scan link's slew; the corner marks stand in ``signoff/pending``:
    * - ``drc``, ``routing``
      - 11 M2.S.6 and 23 M3.S.6 marks; 34, 88 and 1 corner-spacing marks
        on M2, M3 and M4 (seventh ECO run)
-     - the detailed router's passes leave corner-to-corner placements that
-       its own rule check finds in the database, between two routed nets as
-       well as against standing ones. Holding the standing nets as special
-       wiring, holding them dont-touch and freeing the ones that the check
-       names left them. Open in ``signoff/pending``.
+     - the held-wire router checks no corner spacing against the special
+       wiring that holds the standing nets. Held dont-touch, they were
+       rerouted by the router; freeing the ones that a rule check in the
+       database names halved the marks in two rounds and has not yet run
+       to its end. Open in ``signoff/pending``.
    * - ``electrical``
      - 359.5 ps of slew at ``regs/count_max[3]``'s scan input against
        320 ps (seventh run); 162.3 ps at most on the ninth run's links, on a

@@ -33,8 +33,9 @@ ECO_NET_SLEW_MARGIN = 25
 # standing nets were rerouted where the router met violations (119 of them
 # in the eighth ECO run, runs/eco1.rst). After each round, check every rule
 # in the database on 40 um tiles around the routed nets and report the
-# marks; freeing the held nets that they name left the corner-spacing marks
-# in place between routed nets (ninth ECO run), so the check frees nothing.
+# marks. Freeing the held nets that they name halved the corner marks in two
+# rounds of the ninth ECO run, at 124 nets beyond the bound, and is left
+# off (ECO_CHECK_FREES) until it has run to its end.
 ECO_HOLD = special
 ECO_ROUTE_ROUNDS = 3
 ECO_CHECK_TILE = 40
@@ -82,7 +83,7 @@ eco-patch: $(ECO_DIR)/patch.json
 # nets among held wires, and report and stream as the flow does. Each step
 # has a stamp of its own, so that a change to the routing reruns it alone.
 ECO_INPUTS_EDIT = $(ECO_PATCH) eco/tnr_eco_count_max.sv eco/synth.tcl eco/count_max.tcl flow/eco.tcl flow/eco_shapes.tcl flow/spef_drop.py
-ECO_INPUTS_ROUTE = flow/eco_route.tcl flow/eco_held_route.tcl flow/eco_shapes.tcl flow/eco_splice.tcl scripts/eco_wires.py scripts/gds_untime.py
+ECO_INPUTS_ROUTE = flow/eco_route.tcl flow/eco_check.tcl flow/eco_held_route.tcl flow/eco_shapes.tcl flow/eco_splice.tcl scripts/eco_wires.py scripts/gds_untime.py
 
 $(ECO_STAMPS)/edit.sha: $(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FLOW_FORCE
 	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_INPUTS_EDIT),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ENDPOINT_MARGIN) $(ECO_NET_SLEW_MARGIN) $(FLOW_CORES))

@@ -81,51 +81,6 @@ proc count_kinds {report routed} {
   return [join [lmap {kind count} $kinds {set kind "$count $kind"}] ", "]
 }
 
-# Run the router's rule check in the database on each tile of the die that
-# the named nets' wiring touches, tiles overlapping by a micron, and
-# collect the marks in one report
-proc check_tiles {names path} {
-  global block
-  set dbu [$block getDbUnitsPerMicron]
-  set size [expr {int($::env(ECO_CHECK_TILE) * $dbu)}]
-  set die [$block getDieArea]
-  set tiles {}
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach shape [wire_shapes [$net getWire]] {
-      if {[lindex $shape 0] ne "segment"} {
-        continue
-      }
-      lassign $shape - - x1 y1 x2 y2
-      for {set i [expr {$x1 / $size}]} {$i <= $x2 / $size} {incr i} {
-        for {set j [expr {$y1 / $size}]} {$j <= $y2 / $size} {incr j} {
-          dict set tiles "$i $j" 1
-        }
-      }
-    }
-  }
-  set output [open $path w]
-  set index 0
-  foreach tile [lsort -dictionary [dict keys $tiles]] {
-    lassign $tile i j
-    set box [list [expr {max([$die xMin], $i * $size - $dbu)}] [expr {max([$die yMin], $j * $size - $dbu)}] \
-      [expr {min([$die xMax], ($i + 1) * $size + $dbu)}] [expr {min([$die yMax], ($j + 1) * $size + $dbu)}]]
-    set tile_file $path.tile
-    set marker eco_check_[incr index]
-    drt::check_drc -box $box -output_file $tile_file -marker_name $marker
-    set input [open $tile_file]
-    puts -nonewline $output [read $input]
-    close $input
-    file delete $tile_file
-    odb::dbMarkerCategory_destroy [$block findMarkerCategory $marker]
-  }
-  close $output
-  puts "eco_route: rule check on [dict size $tiles] tiles of $::env(ECO_CHECK_TILE) um"
-}
-
 # Route only the ECO's nets among held wires: the scratch session reads
 # the DEF, holds every other net (ECO_HOLD) and routes the listed nets, and
 # their wiring is copied back here
@@ -133,7 +88,6 @@ set mode $::env(ECO_ROUTE_MODE)
 if {$mode eq "held"} {
   set flow_dir [file dirname [info script]]
   source $flow_dir/eco_splice.tcl
-  source $flow_dir/eco_shapes.tcl
   set ::env(ECO_TECH_LEF) $::env(TECH_LEF)
   set ::env(ECO_LEFS) [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
   set ::env(ECO_DEF_IN) $::env(OBJECTS_DIR)/6_0_eco_patched.def
@@ -206,15 +160,24 @@ if {$mode eq "held"} {
     puts "eco_route: round $round: $violations violations, $standing of them between held nets or held and supply wiring alone, [dict size $offenders] held nets against routed ones, [llength $freed] nets freed where they cross new cells so far"
 
     # Check every rule around the routed nets in the database, with the
-    # held nets as ordinary wiring again. The router's own passes leave
-    # corner-to-corner marks that this check finds, against held nets and
-    # between routed nets alike, so freeing the held nets that they name
-    # (ECO_CHECK_FREES) did not clear them (ninth ECO run): the check
-    # reports the marks that sign-off will judge.
+    # held nets as ordinary wiring again, since the router checks no
+    # corner-to-corner spacing against the special wiring that holds them.
+    # With ECO_CHECK_FREES the held nets that the marks name go into the
+    # next round; two rounds halved the corner marks (ninth ECO run). The
+    # check runs in a session of its own: a second check in one session
+    # judged the first one's wiring again.
     if {$::env(ECO_CHECK_TILE) > 0} {
       splice_routed $::env(ECO_DEF_OUT) $names
       set check_file $::env(REPORTS_DIR)/6_0_eco_check_$round.rpt
-      check_tiles $names $check_file
+      set ::env(ECO_CHECK_ODB) $::env(OBJECTS_DIR)/6_0_eco_check.odb
+      set ::env(ECO_CHECK_NETS) $::env(OBJECTS_DIR)/6_0_eco_check_nets.txt
+      set ::env(ECO_CHECK_REPORT) $check_file
+      set output [open $::env(ECO_CHECK_NETS) w]
+      puts $output [join $names "\n"]
+      close $output
+      write_db $::env(ECO_CHECK_ODB)
+      exec openroad -no_init -no_splash -exit $flow_dir/eco_check.tcl >@ stdout 2>@ stderr
+      file delete $::env(ECO_CHECK_ODB)
       set check_input [open $check_file]
       set check_report [read $check_input]
       close $check_input

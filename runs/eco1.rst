@@ -350,19 +350,42 @@ threads):
    * - 2
      - 839 nets; 0 violations at its last pass, round of 10 min 58 s, peak
        19.2 GB
-     - 21 tiles, 4 min 6 s: 1,097 marks, no held net against a routed
-       one; on the routed nets 133 corner-spacing marks between two routed
-       nets, 1 end-of-line keep-out between two, and 49 marks on a single
-       routed net's own shapes
+     - 21 tiles, 4 min 6 s: the same 1,097 marks; see below
 
-The freed nets were rerouted where they stood: held net ``_002_`` and the
-ECO's ``eco_count_max_live_d0`` meet at (30.474, 4.919) um on M3 in round 2
-as ``_002_`` and ``eco_count_max_live_d1`` did in the seventh run, between
-``_002_``'s via at its pin and the ECO net's via next to it. The router's
-passes see no corner spacing there between two nets that it routes itself,
-so holding the standing wiring is not the cause, and freeing its nets only
-reroutes them (839 nets against the bound of 715). The stage took 35 min 25
-s (routing 29 min 38 s of it, peak 20.2 GB).
+The second check ran in the same session as the first, and judged the
+first round's wiring again: its report lists the first's marks, with the
+freed nets now among the routed ones, so it named no held net and the stage
+ended after two rounds. A check of the run's final layout in a session of
+its own (``flow/eco_check.tcl``, 21 tiles, 6 min 49 s at 4 threads, 9.4 GB)
+gives the real state after round 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - marks on routed nets
+     - after round 1
+     - after round 2
+   * - corner spacing against a held net
+     - 133, against 123 held nets
+     - 70, against 63 held nets
+   * - end-of-line keep-out against a held net
+     - 1
+     - 0
+   * - corner spacing between two routed nets
+     - 0
+     - 1
+   * - on one net's own shapes
+     - 49
+     - 41
+
+The rerouted nets hold no corner mark between two nets that the router
+routed but one: the router sees corner spacing between its own nets, and
+not against special wiring, so each freed net moves the mark onto another
+held neighbour. Two rounds halved the corner marks at the cost of 124 nets
+beyond the bound of 715; at that pace the count reaches 0 in about six more
+rounds of some 15 minutes each, freeing about 120 more nets. The method has
+not run to its end: the ninth run stopped on the stale check.
 
 The scan links of this edit pass: on a scratch extraction of the layout
 (``make eco-slew``, ``scripts/eco_slew.tcl``, which writes no database) the
@@ -378,13 +401,17 @@ capacitance violators. The same check on the seventh run's layout fails at
 The stage as it stands
 ~~~~~~~~~~~~~~~~~~~~~~
 
-After the ninth run the stage keeps the held nets as special wiring, frees
-a held net only where the router reports a violation against it, and runs
-the database check after each round to report the marks by kind
-(``ECO_CHECK_FREES = 0``). The corner-spacing marks stand in
-``signoff/pending`` as ``tnr_eco1:routing`` and ``tnr_eco1:drc``, with the
-three methods above: special wiring (run 7), dont-touch nets (run 8) and
-special wiring with freeing by the database check (run 9).
+At de05220, the commit of release 1.1's second clean run, the stage keeps
+the held nets as special wiring, frees a held net only where the router
+reports a violation against it, and runs the database check after each
+round to report the marks by kind, freeing nothing by them
+(``ECO_CHECK_FREES = 0``). Since then the check runs in a session of its
+own (``flow/eco_check.tcl``), so that a second round's check judges that
+round's wiring. The corner-spacing marks stand in ``signoff/pending`` as
+``tnr_eco1:routing`` and ``tnr_eco1:drc``. Of the three methods, special
+wiring (run 7) and dont-touch nets (run 8) ran to their ends; freeing by
+the database check (run 9) halved the marks in two rounds and is the one to
+run to its end.
 
 The stage's time
 ----------------

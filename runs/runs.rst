@@ -203,8 +203,8 @@ for routing. The record of each run is in the file named in the last column.
      - 0
      - +2.8
      - 0
-     - 0 router; 133 corner-spacing marks between routed nets in the
-       database check
+     - 0 router; 70 corner-spacing marks against 63 held nets and 1
+       between routed nets in the database check
      - not read
      - eco1.rst
    * - base_eco, ECO trial on the release run's layout, incremental
