@@ -40,6 +40,7 @@ ECO_HOLD = special
 ECO_ROUTE_ROUNDS = 3
 ECO_CHECK_TILE = 40
 ECO_CHECK_FREES = 0
+ECO_CHECK_KEEPOUTS = 0
 
 .PHONY: eco-slew eco-src eco-test eco-synth eco-patch eco-layout eco-checks eco1-design eco-signoff FLOW_FORCE
 
@@ -89,7 +90,7 @@ $(ECO_STAMPS)/edit.sha: $(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha FLOW_FO
 	$(call flow_stamp,$(FLOW_STAMPS)/final.sha $(ECO_STAMPS)/synth.sha $(ECO_INPUTS_EDIT),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ENDPOINT_MARGIN) $(ECO_NET_SLEW_MARGIN) $(FLOW_CORES))
 
 $(ECO_STAMPS)/route.sha: $(ECO_STAMPS)/edit.sha FLOW_FORCE
-	$(call flow_stamp,$(ECO_STAMPS)/edit.sha $(ECO_INPUTS_ROUTE),$(ECO_HOLD) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_TILE) $(ECO_CHECK_FREES) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
+	$(call flow_stamp,$(ECO_STAMPS)/edit.sha $(ECO_INPUTS_ROUTE),$(ECO_HOLD) $(ECO_ROUTE_ROUNDS) $(ECO_CHECK_TILE) $(ECO_CHECK_FREES) $(ECO_CHECK_KEEPOUTS) $(FLOW_ECO_ROUTE_CORES) $(FLOW_ROUTE_CORES))
 
 $(ECO_RESULTS)/6_0_eco_grt.odb: $(ECO_STAMPS)/edit.sha $(ECO_RESULTS)/1_2_yosys.v $(ECO_DIR)/patch.json
 	@test -s $(FLOW_RESULTS)/6_final.odb -a -s $(FLOW_RESULTS)/6_final.sdc || \
@@ -107,7 +108,7 @@ $(ECO_RESULTS)/6_0_eco_grt.odb: $(ECO_STAMPS)/edit.sha $(ECO_RESULTS)/1_2_yosys.
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/route.sha $(ECO_RESULTS)/6_0_eco_grt.odb
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	cd $(ECO_ROOT) && $(FLOW_ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_ECO_ROUTE_CORES) \
-	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) ECO_ROUTE_MODE=held ECO_HOLD=$(ECO_HOLD) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CHECK_TILE=$(ECO_CHECK_TILE) ECO_CHECK_FREES=$(ECO_CHECK_FREES) ECO_SOURCE=$(FLOW_RESULTS) \
+	  DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_ROUTE_THREADS=$(FLOW_ECO_ROUTE_CORES) ECO_ROUTE_MODE=held ECO_HOLD=$(ECO_HOLD) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_CHECK_TILE=$(ECO_CHECK_TILE) ECO_CHECK_FREES=$(ECO_CHECK_FREES) ECO_CHECK_KEEPOUTS=$(ECO_CHECK_KEEPOUTS) ECO_SOURCE=$(FLOW_RESULTS) \
 	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route run
 	@test -s $(ECO_RESULTS)/6_1_fill.odb -a -s $(ECO_RESULTS)/6_1_fill.sdc || \
 	  { echo "eco: the held-wire routing wrote no 6_1_fill.odb and .sdc in $(ECO_RESULTS)"; exit 1; }

@@ -129,6 +129,24 @@ if {[llength $unwired]} {
 }
 progress "holding"
 
+# Keep the named nets off the corners of held wires that the database
+# check marked in earlier rounds
+set marked 0
+if {[info exists ::env(ECO_KEEPOUTS)] && [file exists $::env(ECO_KEEPOUTS)]} {
+  set tech [[ord::get_db] getTech]
+  set input [open $::env(ECO_KEEPOUTS)]
+  foreach line [split [string trim [read $input]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer x1 y1 x2 y2
+    odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+    incr marked
+  }
+  close $input
+}
+puts "eco_held_route: $marked keep-outs at marked corners"
+
 # Route the named nets
 set_thread_count [setting ECO_ROUTE_THREADS]
 set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]

@@ -57,6 +57,39 @@ proc read_offenders {report routed} {
   return [list $offenders $standing]
 }
 
+# Add a keep-out on the mark's layer over each mark between a routed net
+# and a held one, grown by the layers' corner spacing of 20 nm, so that the
+# next round routes the ECO's net clear of the held net's corner; return
+# how many are new
+proc add_keepouts {report routed path} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round(0.02 * $dbu)}]
+  set known [dict create {*}[concat {*}[lmap line [read_names $path] {list $line 1}]]]
+  set added 0
+  set output [open $path a]
+  foreach entry [lrange [split [string map [list "violation type: " \x01] $report] \x01] 1 end] {
+    set sources [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $entry] {set name}]]
+    set mine [lmap name $sources {expr {[dict exists $routed $name] ? $name : [continue]}}]
+    set held [lmap name $sources {expr {[dict exists $routed $name] || $name in {VDD VSS} ? [continue] : $name}}]
+    if {![llength $mine] || ![llength $held]} {
+      continue
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $entry -> x1 y1 x2 y2 layer]} {
+      error "eco_route: cannot read the place of a mark: [string range $entry 0 200]"
+    }
+    set line [format "%s %d %d %d %d" $layer [expr {round($x1 * $dbu) - $grow}] [expr {round($y1 * $dbu) - $grow}] \
+      [expr {round($x2 * $dbu) + $grow}] [expr {round($y2 * $dbu) + $grow}]]
+    if {![dict exists $known $line]} {
+      dict set known $line 1
+      puts $output $line
+      incr added
+    }
+  }
+  close $output
+  return $added
+}
+
 # Count the marks on routed nets by type and by what they lie against
 proc count_kinds {report routed} {
   set kinds {}
@@ -121,6 +154,8 @@ if {$mode eq "held"} {
   set rounds $::env(ECO_ROUTE_ROUNDS)
   set freed {}
   set moved {}
+  set ::env(ECO_KEEPOUTS) $::env(OBJECTS_DIR)/6_0_eco_keepouts.txt
+  close [open $::env(ECO_KEEPOUTS) w]
   for {set round 1} {1} {incr round} {
     set output [open $::env(ECO_NETS) w]
     puts $output [join $names "\n"]
@@ -151,6 +186,7 @@ if {$mode eq "held"} {
       }
       progress "held wiring compared after round $round"
     }
+    set added 0
     set drc_file [open $::env(ECO_DRC_REPORT)]
     set report [read $drc_file]
     close $drc_file
@@ -189,9 +225,13 @@ if {$mode eq "held"} {
         incr violations $marks
         set offenders [dict merge $check_offenders $offenders]
       }
+      if {$::env(ECO_CHECK_KEEPOUTS)} {
+        set added [add_keepouts $check_report $routed $::env(ECO_KEEPOUTS)]
+        puts "eco_route: round $round: $added keep-outs at marks between routed and held nets, [llength [read_names $::env(ECO_KEEPOUTS)]] in all"
+      }
       progress "database check, round $round"
     }
-    if {$violations == 0 || [dict size $offenders] == 0 || $round == $rounds} {
+    if {$round == $rounds || (($violations == 0 || [dict size $offenders] == 0) && $added == 0)} {
       break
     }
     dict for {name reason} $offenders {

@@ -413,6 +413,19 @@ wiring (run 7) and dont-touch nets (run 8) ran to their ends; freeing by
 the database check (run 9) halved the marks in two rounds and is the one to
 run to its end.
 
+Run 10: keep-outs at the marked corners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Method, stated before the run: the held nets stay special wiring and none
+is freed by the check. After each round the database check (in a session of
+its own) turns each mark between a routed net and a held net into a
+keep-out on the mark's layer, the mark's box grown by the layers' corner
+spacing of 20 nm (``add_keepouts`` in ``flow/eco_route.tcl``), and the next
+round routes the ECO's nets with every keep-out so far as an obstruction
+(``ECO_CHECK_KEEPOUTS = 1``, up to four rounds). Only the ECO's nets move,
+so the bound of 715 stands. On the ninth run's layout the 70 corner marks
+against held nets give 66 keep-outs.
+
 The stage's time
 ----------------
 
