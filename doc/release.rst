@@ -20,10 +20,9 @@ variant ``base_eco1``): 287 cells added, none moved or removed, eight scan
 flops in eight chains of 975, each at its scan neighbour's end of the link,
 with a buffer at the midpoint of each link over 40 um, and the ECO's nets
 routed among the standing wiring, which stays as release 1.0.1 left it. Its
-sign-off configuration is ``signoff/tnr_eco1.toml``. The release runs are in
-``runs/release_110.rst``: from clean checkouts of 3cf92ee (the seventh ECO
-run's stage) and de05220 (the stage as it stands); the ECO's runs are
-``runs/eco1.rst``.
+sign-off configuration is ``signoff/tnr_eco1.toml``. The release run is in ``runs/release_110.rst``,
+from a clean checkout of 3cf92ee (the seventh ECO run's stage); the ECO's
+runs are ``runs/eco1.rst``.
 
 Status
 ~~~~~~
@@ -56,8 +55,8 @@ fixed the scan link's slew; the corner marks stand in ``signoff/pending``:
        flop now goes in at its neighbour's end, and links over 40 um get a
        midpoint buffer.
 
-The clean run at de05220 (``runs/release_110.rst``) gives the figures of
-the stage as it stands.
+The clean run at 3cf92ee (``runs/release_110.rst``) holds the seventh
+ECO run's stage; the stage as it stands has had no clean run yet.
 
 Release 1.0.1
 -------------

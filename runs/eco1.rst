@@ -401,17 +401,16 @@ capacitance violators. The same check on the seventh run's layout fails at
 The stage as it stands
 ~~~~~~~~~~~~~~~~~~~~~~
 
-At de05220, the commit of release 1.1's second clean run, the stage keeps
-the held nets as special wiring, frees a held net only where the router
-reports a violation against it, and runs the database check after each
-round to report the marks by kind, freeing nothing by them
-(``ECO_CHECK_FREES = 0``). Since then the check runs in a session of its
-own (``flow/eco_check.tcl``), so that a second round's check judges that
-round's wiring. The corner-spacing marks stand in ``signoff/pending`` as
-``tnr_eco1:routing`` and ``tnr_eco1:drc``. Of the three methods, special
-wiring (run 7) and dont-touch nets (run 8) ran to their ends; freeing by
-the database check (run 9) halved the marks in two rounds and is the one to
-run to its end.
+The stage keeps the held nets as special wiring, frees a held net only
+where the router reports a violation against it, and runs the database
+check after each round in a session of its own (``flow/eco_check.tcl``) to
+report the marks by kind, freeing nothing and adding no keep-out by them
+(``ECO_CHECK_FREES = 0``, ``ECO_CHECK_KEEPOUTS = 0``). The corner-spacing
+marks stand in ``signoff/pending`` as ``tnr_eco1:routing`` and
+``tnr_eco1:drc``. Special wiring (run 7), dont-touch nets (run 8) and
+keep-outs at the marked corners (run 10) ran to their ends without clearing
+them; freeing by the database check (run 9) halved them in two rounds and
+has not run to its end. No clean run holds this stage yet.
 
 Run 10: keep-outs at the marked corners
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -425,6 +424,39 @@ round routes the ECO's nets with every keep-out so far as an obstruction
 (``ECO_CHECK_KEEPOUTS = 1``, up to four rounds). Only the ECO's nets move,
 so the bound of 715 stands. On the ninth run's layout the 70 corner marks
 against held nets give 66 keep-outs.
+
+Result (4693ef2 with ``ECO_CHECK_KEEPOUTS=1 ECO_ROUTE_ROUNDS=4`` on the
+command line, variant ``base_eco1c``, alone on the machine, 1 h 53 min 54 s
+for the routing, report and stream, peak 30.8 GB):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - round
+     - router's last count
+     - database check, marks on routed nets against held nets
+   * - 1
+     - 0
+     - 131 corner spacing, 1 end-of-line keep-out; 126 keep-outs
+   * - 2
+     - 58, against the keep-outs and 8 held nets
+     - 41 corner spacing, 18 end-of-line keep-out, 3 shorts; 48 more
+       keep-outs
+   * - 3
+     - 87, against the keep-outs and 7 held nets
+     - 29 corner spacing, 12 end-of-line keep-out, 4 shorts, 1 spacing; 35
+       more
+   * - 4
+     - 111, against the keep-outs and 3 held nets
+     - 32 corner spacing, 2 shorts; 22 more (231 in all)
+
+The keep-outs cut the corner marks to a quarter, but the router cannot
+always route round them: it leaves violations against the keep-outs, frees
+15 held nets that they push it against (730 nets routed, 15 over the bound
+of 715), and puts shorts against held nets into the layout. The method ran
+to its end at four rounds without clearing the marks, and its layout, with
+two shorts, is not better than the seventh run's; keep-outs stay off.
 
 The stage's time
 ----------------

@@ -31,8 +31,10 @@ Attempts
      - exit 2 after 2 h 53 min 13 s; see below
    * - de05220
      - 08:53:44
-     - the stage as it stands after the ninth ECO run, alone on the
-       machine; see `Run at de05220`_
+     - stopped at 09:16:53 in the release's clock tree step, with exit 2,
+       to route the ECO first with keep-outs at the marked corners (tenth
+       ECO run, ``runs/eco1.rst``), since the ninth run's database check
+       had been read from a stale session. Not a result.
 
 Steps
 -----
@@ -161,19 +163,3 @@ Not run
 ``signoff run signoff/tnr_eco1.toml --release`` and ``make handoff`` from
 the ECO's database did not run in this session, so the ECO's views have no
 sums yet.
-
-Run at de05220
---------------
-
-Commit de05220 holds the ECO stage after the ninth ECO run
-(``runs/eco1.rst``): each new flop at its scan neighbour's end of the link
-with midpoint buffers on links over 40 um, the standing nets held as special
-wiring, and the database rule check reporting its marks without freeing
-held nets. ``signoff/pending`` lists the ECO's corner marks
-(``tnr_eco1:routing``, ``tnr_eco1:drc``). The run was started at 08:53:44
-from a fresh clone with an empty ``build/``, alone on the machine::
-
-   git clone REPOSITORY tnr && cd tnr     # at de05220
-   make signoff
-
-Its verdict is not in this record yet.
