@@ -207,6 +207,17 @@ for routing. The record of each run is in the file named in the last column.
        between routed nets in the database check
      - not read
      - eco1.rst
+   * - base_eco1c, count ceiling ECO, tenth run (4693ef2,
+       ECO_CHECK_KEEPOUTS=1): four rounds with keep-outs at marked corners
+     - ECO repair, estimated from the global route
+     - +5.0
+     - 0
+     - +2.8
+     - 0
+     - 111 router (against keep-outs); 32 corner-spacing marks and 2
+       shorts against held nets in the database check
+     - not read
+     - eco1.rst
    * - base_eco, ECO trial on the release run's layout, incremental
        routing; repair done, routing stopped
      - ECO repair, extracted, new nets unrouted
