@@ -1,6 +1,7 @@
 # Testbench case generator
 
 import argparse
+import dataclasses
 import math
 import os
 import sys
@@ -47,6 +48,7 @@ class Case:
     pin: tuple = None
     chroma_pins: list = None
     note: str = None
+    count_max: list = None
 
 
 CASES = [
@@ -154,6 +156,27 @@ WINDOW_CASES = [
 
 CASES += WINDOW_CASES
 
+# Count ceiling cases, from release 1.1
+# COUNT_MAX holds one value for each frame, and a second value runs a second frame on the first
+# frame's write buffers.
+COUNT_MAX_CASES = [
+    Case("count_max_frames",
+         "Two frames of head motion at COUNT_MAX = 5 over varied history counts. The second frame reads "
+         "the first frame's write buffers, whose counts the ceiling holds at 5 or below, and writes into "
+         "the first frame's read buffers.",
+         128, 64, 320, 0x5301, "head", count_max=[5, 5]),
+    Case("count_max_lowered",
+         "Head motion over history whose counts are all 15, with COUNT_MAX lowered to 2 before START, so "
+         "that every count is capped as it is read.",
+         128, 64, 384, 0x5302, "head", history="full", count_max=[2]),
+    Case("count_max_zero",
+         "Head motion over varied history counts with COUNT_MAX = 0, so that every pixel blends at "
+         "max(w, RECIP[0]) and stores count 0.",
+         128, 64, 256, 0x5303, "head", count_max=[0]),
+]
+
+CASES += COUNT_MAX_CASES
+
 
 # Tables
 
@@ -222,8 +245,18 @@ def to_fixed(values):
 
 # Motion
 
+# Angle in degrees, zoom and shift of the head motion, and of the frame that follows it in the
+# two-frame cases
+HEAD_MOTION = (1.5, 1.012, (2.3, -1.6))
+SECOND_HEAD_MOTION = (-0.8, 0.994, (-1.3, 0.9))
+
+
 def head_motion(width, height, angle, zoom, shift):
     y, x = np.mgrid[0:height, 0:width].astype(float)
+    return rotate_and_zoom(x, y, width, height, angle, zoom, shift)
+
+
+def rotate_and_zoom(x, y, width, height, angle, zoom, shift):
     centre_x = (width - 1) / 2
     centre_y = (height - 1) / 2
     cosine = math.cos(math.radians(angle))
@@ -327,7 +360,7 @@ def latency_motion(width, height):
 
 def case_motion(case, rng):
     if case.motion == "head":
-        return head_motion(case.width, case.height, 1.5, 1.012, (2.3, -1.6))
+        return head_motion(case.width, case.height, *HEAD_MOTION)
     if case.motion == "still":
         return head_motion(case.width, case.height, 0.0, 1.0, (0.0, 0.0))
     if case.motion == "latency":
@@ -471,6 +504,9 @@ def build_window_frames(case, cfg, rng):
 # History and camera frames
 
 def history_counts(case, rng, shape):
+    if case.history == "full":
+        return np.full(shape, 15, dtype=np.int64)
+
     if case.history == "still":
         counts = np.full(shape, 15, dtype=np.int64)
         counts[rng.random(shape) < 0.04] = 0
@@ -537,8 +573,33 @@ def build_frames(case, rng):
         "camera_cr": to_pixels(camera_cr),
         "coordinate_x": to_fixed(u),
         "coordinate_y": to_fixed(v),
+        "scene": scene,
     }
     return frames
+
+
+def build_second_frame(case, scene, rng):
+    """Return the camera and coordinates of a frame that follows a head-motion frame."""
+    if case.motion != "head":
+        raise ValueError(f"{case.name}: a second frame follows head motion only")
+    width = case.width
+    height = case.height
+
+    # Move the head again; a source in the first frame's pixels shows the scene where that pixel did
+    source_x, source_y = head_motion(width, height, *SECOND_HEAD_MOTION)
+    u, v = rotate_and_zoom(source_x, source_y, width, height, *HEAD_MOTION)
+    camera_luma = scene.luma(u, v) + rng.normal(0, 18, u.shape)
+    centre_u = u.reshape(height // 2, 2, width // 2, 2).mean(axis=(1, 3))
+    centre_v = v.reshape(height // 2, 2, width // 2, 2).mean(axis=(1, 3))
+    camera_cb = scene.cb(centre_u, centre_v) + rng.normal(0, 10, centre_u.shape)
+    camera_cr = scene.cr(centre_u, centre_v) + rng.normal(0, 10, centre_u.shape)
+    return {
+        "camera_luma": to_pixels(camera_luma),
+        "camera_cb": to_pixels(camera_cb),
+        "camera_cr": to_pixels(camera_cr),
+        "coordinate_x": to_fixed(source_x),
+        "coordinate_y": to_fixed(source_y),
+    }
 
 
 def make_config(case):
@@ -561,6 +622,7 @@ def make_config(case):
         luma_shift=case.luma_shift,
         chroma_shift=case.chroma_shift,
         reject_level=case.reject_level,
+        count_max=case.count_max[0] if case.count_max else model.MAX_COUNT,
         luma_table=list(LUMA_TABLE),
         chroma_table=list(CHROMA_TABLE),
     )
@@ -735,6 +797,35 @@ def params_lines(cfg, case, errors):
     return [f"{value:08x}" for value in values]
 
 
+def second_frame_config(cfg, count_max):
+    """Return the registers of a frame that reads the given frame's write buffers and writes its read buffers."""
+    return dataclasses.replace(cfg, rd_luma_base=cfg.wr_luma_base, rd_chroma_base=cfg.wr_chroma_base,
+                               wr_luma_base=cfg.rd_luma_base, wr_chroma_base=cfg.rd_chroma_base,
+                               count_max=count_max, luma_table=list(cfg.luma_table),
+                               chroma_table=list(cfg.chroma_table))
+
+
+def ceiling_summary(cfg, frame, cam_beats, crd_beats, memory, errors):
+    """Count what the ceiling changes against release 1.0's rule, and the counts stored at it."""
+    free = model.run_frame(dataclasses.replace(cfg, count_max=model.MAX_COUNT), cam_beats, crd_beats, memory, errors)
+    summary = {
+        "count_max": cfg.count_max,
+        "beats": sum(a != b for a, b in zip(frame.pix_beats, free.pix_beats)),
+        "luma_counts": sum(a.count != b.count for a, b in zip(frame.luma_results, free.luma_results)),
+        "chroma_counts": sum(a.count != b.count for a, b in zip(frame.chroma_results, free.chroma_results)),
+        "luma_at_ceiling": sum(result.count == cfg.count_max for result in frame.luma_results),
+        "chroma_at_ceiling": sum(result.count == cfg.count_max for result in frame.chroma_results),
+        "highest": max(result.count for result in frame.luma_results + frame.chroma_results),
+    }
+    if summary["highest"] > cfg.count_max:
+        raise AssertionError(f"a stored count of {summary['highest']} exceeds COUNT_MAX {cfg.count_max}")
+    print(f"  COUNT_MAX {cfg.count_max}: against a ceiling of 15 it changes {summary['beats']} of {cfg.beats} "
+          f"beats, {summary['luma_counts']} luma and {summary['chroma_counts']} chroma stored counts; "
+          f"{summary['luma_at_ceiling']} luma and {summary['chroma_at_ceiling']} chroma counts stored at the "
+          f"ceiling, highest {summary['highest']}")
+    return summary
+
+
 def result_summary(frame):
     luma_rejected = sum(result.rejected for result in frame.luma_results)
     luma_invalid = sum(result.invalid for result in frame.luma_results)
@@ -811,6 +902,27 @@ def generate_case(case, output):
         write_lines(folder / "luma_table2.hex", [f"{entry:02x}" for entry in second.luma_table])
         write_lines(folder / "pix2.hex", [f"{beat:018x}" for beat in other.pix_beats])
         write_lines(folder / "mem_out2.hex", memory_lines(other.write_memory))
+
+    # Write the count ceiling of each frame
+    if case.count_max:
+        if len(case.count_max) > 2:
+            raise ValueError(f"{case.name}: a case runs one or two frames")
+        write_lines(folder / "count_max.hex", [f"{value:08x}" for value in case.count_max])
+        summary["frames"] = [ceiling_summary(cfg, frame, cam_beats, crd_beats, memory, errors)]
+
+    # Write the second frame, which reads the first frame's write buffers
+    if case.count_max and len(case.count_max) > 1:
+        second_cfg = second_frame_config(cfg, case.count_max[1])
+        second_cam, second_crd = build_beats(second_cfg, build_second_frame(case, frames["scene"], rng))
+        second = model.run_frame(second_cfg, second_cam, second_crd, frame.write_memory)
+        write_lines(folder / "second_cam.hex", [f"{beat:018x}" for beat in second_cam])
+        write_lines(folder / "second_crd.hex", [f"{beat:032x}" for beat in second_crd])
+        write_lines(folder / "second_pix.hex", [f"{beat:018x}" for beat in second.pix_beats])
+        write_lines(folder / "second_mem_out.hex", memory_lines(second.write_memory))
+        summary["frames"].append(ceiling_summary(second_cfg, second, second_cam, second_crd, frame.write_memory, ()))
+        rejected = result_summary(second)
+        print(f"  second frame: {rejected['luma_rejected']} of {rejected['luma_pixels']} pixels and "
+              f"{rejected['chroma_rejected']} of {rejected['chroma_pairs']} chroma pairs rejected")
 
     print(f"  luma: {summary['luma_rejected']} of {summary['luma_pixels']} pixels rejected, "
           f"{summary['luma_invalid']} of them with invalid history")
@@ -1033,6 +1145,80 @@ def window_guide(results):
     return lines[:-1]
 
 
+def count_max_guide(results):
+    lines = [
+        "Count ceiling cases",
+        "===================",
+        "",
+        f"The ``count_max_`` folders hold the cases of the history count ceiling, ``COUNT_MAX``, from "
+        f"release 1.1. ``{GENERATOR}`` writes them from fixed seeds with the cases of ``README.rst``. "
+        "They use the files that ``README.rst`` describes and add the files below.",
+        "",
+        "The testbench run ``+test=table_write`` runs these cases after its own case, one after another in "
+        "the order of the table below, each from a core reset with its own registers, tables, memory and "
+        "checks, and passes only if every case passes. Each case's progress lines name it as a phase of "
+        "the run. You run a single one with ``+test=NAME``, for instance ``+test=count_max_zero``.",
+        "",
+        "Files",
+        "-----",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - file",
+        "     - width",
+        "     - contents",
+        "   * - ``count_max.hex``",
+        "     - 32",
+        "     - COUNT_MAX of each frame the case runs, in order, written before that frame's START",
+        "   * - ``second_cam.hex``, ``second_crd.hex``",
+        "     - 72, 128",
+        "     - camera and coordinate beats of the second frame",
+        "   * - ``second_pix.hex``, ``second_mem_out.hex``",
+        "     - 72, 128",
+        "     - expected pixel-out beats and write buffers of the second frame",
+        "",
+        "A case without ``count_max.hex`` runs at COUNT_MAX = 15, the register's reset value, which gives "
+        "release 1.0's results, so the testbench writes the register only for a case that gives it. "
+        "``params.hex`` describes the first frame. The second frame uses the same registers and tables "
+        "with the read and write bases swapped: it reads the first frame's write buffers, which "
+        "``mem_out.hex`` lists, and writes into the first frame's read buffers.",
+        "",
+        "Cases",
+        "-----",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - frame",
+        "     - PITCH",
+        "     - COUNT_MAX",
+        "     - beats changed against COUNT_MAX = 15",
+        "     - stored counts changed, luma and chroma",
+        "     - counts stored at the ceiling, luma and chroma",
+        "     - what it exercises",
+    ]
+    for case, cfg, summary, stats in results:
+        for number, frame in enumerate(summary["frames"], start=1):
+            lines += [
+                f"   * - ``{case.name}``" if number == 1 else "   * -",
+                f"     - {number} of {len(summary['frames'])}, {case.width} x {case.height}",
+                f"     - {case.pitch}",
+                f"     - {frame['count_max']}",
+                f"     - {frame['beats']} of {cfg.beats}",
+                f"     - {frame['luma_counts']} and {frame['chroma_counts']}",
+                f"     - {frame['luma_at_ceiling']} and {frame['chroma_at_ceiling']}",
+                f"     - {case.summary}" if number == 1 else "     -",
+            ]
+    lines += [
+        "",
+        "The changed beats and counts compare each frame with the same frame run at COUNT_MAX = 15 on the "
+        "same history, so they show how much of the frame the ceiling decides.",
+    ]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases.")
     parser.add_argument("--out", type=Path, default=DEFAULT_OUTPUT, help="output folder")
@@ -1053,7 +1239,10 @@ def main():
 
     if not arguments.cases:
         guide = arguments.out / "README.rst"
-        guide.write_text("\n".join(case_guide(results)) + "\n")
+        guide.write_text("\n".join(case_guide([entry for entry in results if not entry[0].count_max])) + "\n")
+        print(f"wrote {guide}")
+        guide = arguments.out / "count_max.rst"
+        guide.write_text("\n".join(count_max_guide([entry for entry in results if entry[0].count_max])) + "\n")
         print(f"wrote {guide}")
     print(f"{len(results)} cases written to {arguments.out}")
     return 0

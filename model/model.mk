@@ -11,11 +11,14 @@ MODEL_BUILD := $(MODEL_DIR)/../build/model
 cases:
 	$(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --out $(MODEL_CASES)
 
+# Leave out the folders that the generator does not write
+MODEL_HAND_CASES := handoff_faults layout_faults
+
 # Regenerate into the build tree and compare with the committed cases
 cases-check:
 	rm -rf $(MODEL_BUILD)/cases
 	$(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --out $(MODEL_BUILD)/cases
-	diff -r $(MODEL_CASES) $(MODEL_BUILD)/cases
+	diff -r $(addprefix -x ,$(MODEL_HAND_CASES)) $(MODEL_CASES) $(MODEL_BUILD)/cases
 	@echo "committed cases match the generator"
 
 # Run the model's directed tests

@@ -256,6 +256,98 @@ def test_chroma_blend():
     expect(chroma_out(frame, cfg, 0, 0, 3), (1000, 2000, 10), "still chroma keeps count 9")
 
 
+# Count ceiling
+
+def test_count_ceiling():
+    expect(model.next_count(2, 2), 2, "count 2 saturates at ceiling 2")
+    expect(model.next_count(1, 2), 2, "count 1 to 2 under ceiling 2")
+    expect(model.next_count(0, 0), 0, "ceiling 0 stores 0")
+    expect(make_config(64, 4).count_max, 15, "ceiling resets to 15")
+
+    # Cap counts above the ceiling as they are read
+    table = [0] * 64
+    table[30] = 200
+    cfg = make_config(64, 4, luma_shift=2, luma_table=table, count_max=2)
+    luma = lambda x, y: ((15, 2, 1, 0)[x % 4], HISTORY)
+
+    def camera(stripe, quad_row, column):
+        if column == 4:
+            return [1120, 1120, 1120, 1120], CAMERA_CB, CAMERA_CR
+        return [CAMERA] * 4, CAMERA_CB, CAMERA_CR
+
+    frame = run_case(cfg, luma=luma, camera=camera)
+    # RECIP[2] = 85 gives 1000 + (8500 + 128 >> 8) = 1033
+    expect(luma_out(frame, cfg, 0, 0, 0, 0), (1033, 2), "count 15 capped to 2")
+    expect(luma_out(frame, cfg, 0, 0, 0, 1), (1033, 2), "count 2 stays at the ceiling")
+    # RECIP[1] = 128 gives 1000 + (12800 + 128 >> 8) = 1050
+    expect(luma_out(frame, cfg, 0, 0, 1, 0), (1050, 2), "count 1 to 2")
+    expect(luma_out(frame, cfg, 0, 0, 1, 1), (1100, 1), "count 0 to 1")
+    # Weight 200 at index 30 wins over RECIP[2], 1000 + (24000 + 128 >> 8) = 1094
+    expect(luma_out(frame, cfg, 0, 0, 4, 0), (1094, 2), "weight 200 over RECIP[2]")
+    expect(chroma_out(frame, cfg, 0, 1, 9), (1533, 2533, 2), "chroma count 15 capped to 2")
+
+    # Cap the minimum of the used taps
+    cfg = make_config(64, 4, count_max=5)
+    luma = lambda x, y: ((3, 12, 9, 13)[x % 4], HISTORY)
+    moves = {(0, 0, 2): [(fixed(4, 8), 0), (fixed(6, 8), 0), None, None]}
+    frame = run_case(cfg, luma=luma, moves=moves)
+    # Taps 3 and 12 give count 3 and RECIP[3] = 64, 1000 + (6400 + 128 >> 8) = 1025
+    expect(luma_out(frame, cfg, 0, 0, 2, 0), (1025, 4), "taps 3 and 12 under ceiling 5")
+    # Taps 9 and 13 give count 9, capped to 5 with RECIP[5] = 43, 1000 + (4300 + 128 >> 8) = 1017
+    expect(luma_out(frame, cfg, 0, 0, 2, 1), (1017, 5), "taps 9 and 13 capped to 5")
+
+    # Blend at RECIP[0] and store 0 at ceiling 0
+    cfg = make_config(64, 4, count_max=0)
+    camera = lambda stripe, quad_row, column: ([900, 1100, 4095, 0], CAMERA_CB, 1400)
+    frame = run_case(cfg, camera=camera)
+    expect(luma_out(frame, cfg, 0, 1, 3, 0), (900, 0), "900 over 1000 at ceiling 0")
+    expect(luma_out(frame, cfg, 0, 1, 3, 1), (1100, 0), "1100 over 1000 at ceiling 0")
+    # 1000 + (255 * 3095 + 128 >> 8) = 4083, 1000 + (255 * -1000 + 128 >> 8) = 4
+    expect(luma_out(frame, cfg, 0, 1, 3, 2), (4083, 0), "4095 over 1000 at ceiling 0")
+    expect(luma_out(frame, cfg, 0, 1, 3, 3), (4, 0), "0 over 1000 at ceiling 0")
+    expect(chroma_out(frame, cfg, 0, 0, 0), (CAMERA_CB, 1404, 0), "chroma at ceiling 0")
+
+    # Store 0 for a rejected pixel under any ceiling
+    cfg = make_config(64, 4, count_max=7, reject_level=0)
+    frame = run_case(cfg)
+    expect(luma_out(frame, cfg, 0, 0, 0, 0), (CAMERA, 0), "rejected under ceiling 7")
+    expect(chroma_out(frame, cfg, 0, 0, 0), (CAMERA_CB, CAMERA_CR, 0), "rejected chroma under ceiling 7")
+
+    # Refuse ceilings beyond the 4-bit field
+    for value in (-1, 16):
+        try:
+            make_config(64, 4, count_max=value).check()
+        except ValueError:
+            continue
+        raise Failure(f"ceiling {value} was accepted")
+
+
+def test_count_ceiling_frames():
+    # Carry a ceiling of 3 through two frames, the second reading the first's history
+    cfg = make_config(64, 4, count_max=3)
+    first = run_case(cfg)
+    # RECIP[3] = 64 gives 1000 + (6400 + 128 >> 8) = 1025
+    expect(luma_out(first, cfg, 0, 1, 6, 2), (1025, 3), "first frame caps 15 to 3")
+
+    def stored_luma(x, y):
+        address = model.luma_address(cfg.wr_luma_base, cfg.pitch, x, y)
+        return model.unpack_luma_word(first.write_memory.read(address, 2))
+
+    def stored_chroma(cx, cy):
+        address = model.chroma_address(cfg.wr_chroma_base, cfg.pitch, cx, cy)
+        return model.unpack_chroma_word(first.write_memory.read(address, 4))
+
+    second = run_case(cfg, luma=stored_luma, chroma=stored_chroma)
+    # RECIP[3] = 64 over 1025 toward 1100 gives 1025 + (64 * 75 + 128 >> 8) = 1044
+    expect(luma_out(second, cfg, 0, 1, 6, 2), (1044, 3), "second frame holds 3")
+    expect(chroma_out(second, cfg, 0, 1, 6), (1544, 2544, 3), "second frame chroma holds 3")
+
+    # Raise the ceiling for a third frame
+    cfg.count_max = 15
+    third = run_case(cfg, luma=stored_luma, chroma=stored_chroma)
+    expect(luma_out(third, cfg, 0, 1, 6, 2), (1044, 4), "ceiling 15 over count 3")
+
+
 # Used-tap rule
 
 def test_used_tap_count():
@@ -457,7 +549,8 @@ def test_word_formats():
 # Case files
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-CASE_NAMES = ["workload", "still", "latency", "conflict", "nohist", "axi_error", "table_write"]
+CASE_NAMES = ["workload", "still", "latency", "conflict", "nohist", "axi_error", "table_write", "count_max_frames",
+              "count_max_lowered", "count_max_zero"]
 
 
 def read_hex(path):
@@ -499,6 +592,10 @@ def test_case_files():
             luma_table=read_hex(os.path.join(folder, "luma_table.hex")),
             chroma_table=read_hex(os.path.join(folder, "chroma_table.hex")),
         )
+        ceilings = [model.MAX_COUNT]
+        if os.path.exists(os.path.join(folder, "count_max.hex")):
+            ceilings = read_hex(os.path.join(folder, "count_max.hex"))
+        cfg.count_max = ceilings[0]
         expect(params[15], cfg.beats, f"{name} BEATS")
         errors = [high(low, params[8]) for low in params[18:18 + params[17]]]
         expect(len(params), 18 + len(errors), f"{name} params.hex length")
@@ -517,7 +614,24 @@ def test_case_files():
             expect((len(expected), mismatches), (cfg.beats, 0), f"{name} {pix_name} beats, mismatches")
             expected_memory = read_memory(os.path.join(folder, memory_name))
             expect(frame.write_memory.words == expected_memory.words, True, f"{name} {memory_name}")
-        print(f"  case {name}: {cfg.beats} beats match")
+
+        # Rerun the second frame on the first frame's expected write buffers, with the bases swapped
+        if len(ceilings) > 1:
+            cfg.luma_table = tables[0][2]
+            cfg.count_max = ceilings[1]
+            cfg.rd_luma_base, cfg.wr_luma_base = cfg.wr_luma_base, cfg.rd_luma_base
+            cfg.rd_chroma_base, cfg.wr_chroma_base = cfg.wr_chroma_base, cfg.rd_chroma_base
+            cam = read_hex(os.path.join(folder, "second_cam.hex"))
+            crd = read_hex(os.path.join(folder, "second_crd.hex"))
+            history = read_memory(os.path.join(folder, "mem_out.hex"))
+            frame = model.run_frame(cfg, cam, crd, history)
+            expected = read_hex(os.path.join(folder, "second_pix.hex"))
+            mismatches = sum(a != b for a, b in zip(frame.pix_beats, expected))
+            expect((len(expected), mismatches), (cfg.beats, 0), f"{name} second_pix.hex beats, mismatches")
+            expected_memory = read_memory(os.path.join(folder, "second_mem_out.hex"))
+            expect(frame.write_memory.words == expected_memory.words, True, f"{name} second_mem_out.hex")
+        print(f"  case {name}: {cfg.beats} beats match over {len(ceilings)} "
+              f"{'frame' if len(ceilings) == 1 else 'frames'} at COUNT_MAX {', '.join(map(str, ceilings))}")
 
 
 TESTS = [
@@ -527,6 +641,8 @@ TESTS = [
     test_blend_floor_shift,
     test_clamp_extremes,
     test_count_saturation_and_reset,
+    test_count_ceiling,
+    test_count_ceiling_frames,
     test_motion_index_and_alpha,
     test_chroma_blend,
     test_used_tap_count,

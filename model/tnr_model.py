@@ -40,6 +40,7 @@ class Config:
     luma_shift: int = 0
     chroma_shift: int = 0
     reject_level: int = 255
+    count_max: int = MAX_COUNT
     luma_table: list = field(default_factory=lambda: [0] * TABLE_SIZE)
     chroma_table: list = field(default_factory=lambda: [0] * TABLE_SIZE)
 
@@ -57,6 +58,8 @@ class Config:
             raise ValueError("shifts are 4-bit fields")
         if not 0 <= self.reject_level <= 255:
             raise ValueError("reject level is an 8-bit field")
+        if not 0 <= self.count_max <= MAX_COUNT:
+            raise ValueError("count ceiling is a 4-bit field")
         for table in (self.luma_table, self.chroma_table):
             if len(table) != TABLE_SIZE or any(not 0 <= entry <= 255 for entry in table):
                 raise ValueError("tables hold 64 entries of 8 bits")
@@ -194,8 +197,8 @@ def blend(history, current, alpha):
     return max(0, min(MAX_VALUE, value))
 
 
-def next_count(count):
-    return min(count + 1, MAX_COUNT)
+def next_count(count, ceiling=MAX_COUNT):
+    return min(count + 1, ceiling)
 
 
 # History window
@@ -336,10 +339,11 @@ def luma_pixel(cfg, memory, stripe, quad_row, current, coordinate, failed_luma_r
     if invalid or weight >= cfg.reject_level:
         return Result([current], 0, True, invalid, [history], weight, 0)
 
-    # Blend with history
+    # Cap the count, then blend with history
+    count = min(count, cfg.count_max)
     alpha = max(weight, RECIP[count])
     out = blend(history, current, alpha)
-    return Result([out], next_count(count), False, False, [history], weight, alpha)
+    return Result([out], next_count(count, cfg.count_max), False, False, [history], weight, alpha)
 
 
 def chroma_taps(cfg, coordinates):
@@ -375,11 +379,12 @@ def chroma_quad(cfg, memory, stripe, quad_row, current_cb, current_cr, coordinat
     if invalid or weight >= cfg.reject_level:
         return Result([current_cb, current_cr], 0, True, invalid, histories, weight, 0)
 
-    # Blend both with one alpha
+    # Cap the count, then blend both with one alpha
+    count = min(count, cfg.count_max)
     alpha = max(weight, RECIP[count])
     out_cb = blend(history_cb, current_cb, alpha)
     out_cr = blend(history_cr, current_cr, alpha)
-    return Result([out_cb, out_cr], next_count(count), False, False, histories, weight, alpha)
+    return Result([out_cb, out_cr], next_count(count, cfg.count_max), False, False, histories, weight, alpha)
 
 
 # Frame

@@ -87,6 +87,7 @@ module tnr
   logic [3:0]  cfg_luma_shift;
   logic [3:0]  cfg_chroma_shift;
   logic [7:0]  cfg_reject_level;
+  logic [3:0]  cfg_count_max;
   logic [7:0]  luma_table [64];
   logic [7:0]  chroma_table [64];
 
@@ -213,6 +214,7 @@ module tnr
       .tap           (tap_lane[lane]),
       .luma_shift    (cfg_luma_shift),
       .reject_level  (cfg_reject_level),
+      .count_max     (cfg_count_max),
       .weight_table  (luma_table),
       .read_valid    (luma_read_valid[lane]),
       .read_slot     (luma_read_slot[lane]),
@@ -232,6 +234,7 @@ module tnr
     .tap           (tap_chroma),
     .chroma_shift  (cfg_chroma_shift),
     .reject_level  (cfg_reject_level),
+    .count_max     (cfg_count_max),
     .weight_table  (chroma_table),
     .read_valid    (chroma_read_valid),
     .read_slot     (chroma_read_slot),
@@ -330,6 +333,7 @@ module tnr
     .cfg_luma_shift     (cfg_luma_shift),
     .cfg_chroma_shift   (cfg_chroma_shift),
     .cfg_reject_level   (cfg_reject_level),
+    .cfg_count_max      (cfg_count_max),
     .luma_table         (luma_table),
     .chroma_table       (chroma_table),
     .ev_rd_err          (ev_rd_err),

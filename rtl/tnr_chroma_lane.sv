@@ -13,6 +13,7 @@ module tnr_chroma_lane
   // Frame settings and motion table
   input  logic [3:0]           chroma_shift,
   input  logic [7:0]           reject_level,
+  input  logic [3:0]           count_max,
   input  logic [7:0]           weight_table [64],
 
   // Camera value read {Cr, Cb}, answered in the same cycle
@@ -108,6 +109,7 @@ module tnr_chroma_lane
   logic [1:0][12:0] forward;
   logic [1:0][12:0] backward;
   logic [1:0][11:0] magnitude;
+  logic [3:0]       capped_count;
   logic [7:0]       reciprocal;
   logic [1:0][11:0] shifted;
   logic [1:0][5:0]  channel_index;
@@ -118,6 +120,7 @@ module tnr_chroma_lane
   logic [1:0][20:0] product_sum;
   logic [1:0][20:0] product_carry;
   logic [3:0]       next_count;
+  logic [3:0]       stored_count;
   logic [1:0][20:0] blend_sum;
   logic [1:0][11:0] blended;
 
@@ -248,8 +251,11 @@ module tnr_chroma_lane
     assign backward[channel] = backward_total[channel][20:8];
   end
 
+  // Cap the history count
+  assign capped_count = (stage8_count > count_max) ? count_max : stage8_count;
+
   tnr_recip recip_unit (
-    .count      (stage8_count),
+    .count      (capped_count),
     .reciprocal (reciprocal)
   );
 
@@ -259,7 +265,7 @@ module tnr_chroma_lane
     stage9_history    <= history;
     stage9_current    <= stage8_current;
     stage9_reciprocal <= reciprocal;
-    stage9_count      <= stage8_count;
+    stage9_count      <= capped_count;
     stage9_invalid    <= stage8_invalid;
     stage9_slot       <= stage8_slot;
   end
@@ -322,12 +328,16 @@ module tnr_chroma_lane
     end
   end
 
+  // Cap the next count in front of its register rather than change its logic, which keeps the
+  // routed gates; the history count is already capped, so this equals min(count + 1, ceiling)
+  assign stored_count = (next_count > count_max) ? count_max : next_count;
+
   always_ff @(posedge stage_clk[12]) begin
     stage12_sum     <= product_sum;
     stage12_carry   <= product_carry;
     stage12_reject  <= stage11_reject;
     stage12_current <= stage11_current;
-    stage12_count   <= next_count;
+    stage12_count   <= stored_count;
     stage12_slot    <= stage11_slot;
   end
 

@@ -13,6 +13,7 @@ module tnr_luma_lane
   // Frame settings and motion table
   input  logic [3:0]           luma_shift,
   input  logic [7:0]           reject_level,
+  input  logic [3:0]           count_max,
   input  logic [7:0]           weight_table [64],
 
   // Camera value read, answered in the same cycle
@@ -116,6 +117,7 @@ module tnr_luma_lane
   logic [12:0] forward;
   logic [12:0] backward;
   logic [11:0] magnitude;
+  logic [3:0]  capped_count;
   logic [7:0]  reciprocal;
   logic [11:0] shifted;
   logic [5:0]  index;
@@ -125,6 +127,7 @@ module tnr_luma_lane
   logic [20:0] product_sum;
   logic [20:0] product_carry;
   logic [3:0]  next_count;
+  logic [3:0]  stored_count;
   logic [20:0] blend_sum;
   logic [11:0] blended;
 
@@ -251,8 +254,11 @@ module tnr_luma_lane
   assign forward  = forward_total[21:9];
   assign backward = backward_total[20:8];
 
+  // Cap the history count
+  assign capped_count = (stage8_count > count_max) ? count_max : stage8_count;
+
   tnr_recip recip_unit (
-    .count      (stage8_count),
+    .count      (capped_count),
     .reciprocal (reciprocal)
   );
 
@@ -262,7 +268,7 @@ module tnr_luma_lane
     stage9_history    <= history;
     stage9_current    <= stage8_current;
     stage9_reciprocal <= reciprocal;
-    stage9_count      <= stage8_count;
+    stage9_count      <= capped_count;
     stage9_invalid    <= stage8_invalid;
     stage9_slot       <= stage8_slot;
     stage9_pixel      <= stage8_pixel;
@@ -320,12 +326,16 @@ module tnr_luma_lane
     end
   end
 
+  // Cap the next count in front of its register rather than change its logic, which keeps the
+  // routed gates; the history count is already capped, so this equals min(count + 1, ceiling)
+  assign stored_count = (next_count > count_max) ? count_max : next_count;
+
   always_ff @(posedge stage_clk[12]) begin
     stage12_sum     <= product_sum;
     stage12_carry   <= product_carry;
     stage12_reject  <= stage11_reject;
     stage12_current <= stage11_current;
-    stage12_count   <= next_count;
+    stage12_count   <= stored_count;
     stage12_slot    <= stage11_slot;
     stage12_pixel   <= stage11_pixel;
   end

@@ -26,6 +26,7 @@ module tnr_regs (
   output logic [3:0]   cfg_luma_shift,
   output logic [3:0]   cfg_chroma_shift,
   output logic [7:0]   cfg_reject_level,
+  output logic [3:0]   cfg_count_max,
 
   // Motion tables, live
   output logic [7:0]   luma_table [64],
@@ -58,6 +59,7 @@ module tnr_regs (
   localparam logic [11:2] FRAME_COUNT       = 10'h00E;
   localparam logic [11:2] STALL_CYCLES      = 10'h00F;
   localparam logic [11:2] WAIT_CYCLES       = 10'h010;
+  localparam logic [11:2] COUNT_MAX         = 10'h011;
 
   // Live settings
   logic        hist_en;
@@ -72,6 +74,7 @@ module tnr_regs (
   logic [39:6] rd_chroma_base;
   logic [39:6] wr_luma_base;
   logic [39:6] wr_chroma_base;
+  logic [3:0]  count_max;
 
   // Status and counters
   logic        busy;
@@ -90,6 +93,7 @@ module tnr_regs (
   logic        luma_table_write;
   logic        chroma_table_write;
   logic        settings_write;
+  logic        count_max_write;
   logic        start_request;
   logic        same_buffer;
   logic        start;
@@ -99,11 +103,14 @@ module tnr_regs (
   logic [3:0]  luma_table_clk;
   logic [3:0]  chroma_table_clk;
   logic [31:0] register_data;
+  logic [31:0] decoded_data;
+  logic        decoded_error;
 
   assign write              = access && access_write;
   assign luma_table_write   = write && access_address[11:8] == 4'h4;
   assign chroma_table_write = write && access_address[11:8] == 4'h5;
   assign settings_write     = write && access_address <= RD_LUMA_BASE_LO + 10'd7;
+  assign count_max_write    = write && access_address == COUNT_MAX;
 
   // Accept START only when idle and the history buffers differ
   assign start_request = write && access_address == CTRL && access_wdata[0];
@@ -182,6 +189,16 @@ module tnr_regs (
     end
   end
 
+  // Hold the count ceiling on the free-running clock with a load enable rather than
+  // through the settings gate, so that the gate's enable logic stays as it is
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_max <= 4'd15;
+    end else if (count_max_write) begin
+      count_max <= access_wdata[3:0];
+    end
+  end
+
   // Sample the settings into the frame registers at START
   tnr_clock_gate frame_gate (
     .clk         (clk),
@@ -203,6 +220,7 @@ module tnr_regs (
       cfg_luma_shift <= '0;
       cfg_chroma_shift <= '0;
       cfg_reject_level <= '0;
+      cfg_count_max <= 4'd15;
     end else begin
       cfg_width <= width;
       cfg_height <= height;
@@ -215,6 +233,7 @@ module tnr_regs (
       cfg_luma_shift <= luma_shift;
       cfg_chroma_shift <= chroma_shift;
       cfg_reject_level <= reject_level;
+      cfg_count_max <= count_max;
     end
   end
 
@@ -355,17 +374,28 @@ module tnr_regs (
 
   always_comb begin
     if (access_address[11:8] == 4'h4) begin
-      access_rdata = {24'd0, luma_table[access_address[7:2]]};
-      access_error = 1'b0;
+      decoded_data = {24'd0, luma_table[access_address[7:2]]};
+      decoded_error = 1'b0;
     end else if (access_address[11:8] == 4'h5) begin
-      access_rdata = {24'd0, chroma_table[access_address[7:2]]};
-      access_error = 1'b0;
+      decoded_data = {24'd0, chroma_table[access_address[7:2]]};
+      decoded_error = 1'b0;
     end else if (access_address <= WAIT_CYCLES) begin
-      access_rdata = register_data;
-      access_error = 1'b0;
+      decoded_data = register_data;
+      decoded_error = 1'b0;
     end else begin
-      access_rdata = 32'd0;
-      access_error = 1'b1;
+      decoded_data = 32'd0;
+      decoded_error = 1'b1;
+    end
+  end
+
+  // Answer the count ceiling in front of the decode above, which keeps its logic as it is.
+  // Bits 31:4 pass straight through, since the decode already reads 0 at this offset.
+  always_comb begin
+    access_rdata = decoded_data;
+    access_error = decoded_error;
+    if (access_address == COUNT_MAX) begin
+      access_rdata[3:0] = count_max;
+      access_error = 1'b0;
     end
   end
 

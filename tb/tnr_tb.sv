@@ -89,6 +89,8 @@ module tnr_tb;
   logic [71:0]  pix_expect2 [int];
   logic [127:0] mem_out [longint];
   logic [127:0] mem_out2 [longint];
+  logic [31:0]  count_max_values [int];
+  logic [31:0]  frame_count_max = COUNT_MAX_RESET;
   int unsigned  beats = 0;
   int unsigned  frame_width = 0;
   int unsigned  frame_height = 0;
@@ -120,6 +122,7 @@ module tnr_tb;
   logic         irq_before = 1'b0;
   int unsigned  irq_falls = 0;
   int unsigned  irq_clear_writes = 0;
+  logic [31:0]  count_max_held = COUNT_MAX_RESET;
 
   // Window run state
   bit           soft_checks = 0;
@@ -507,6 +510,10 @@ module tnr_tb;
     crd_beats.delete();
     pix_expect.delete();
     mem_out.delete();
+    luma_table2.delete();
+    pix_expect2.delete();
+    mem_out2.delete();
+    count_max_values.delete();
     memory.words.delete();
     memory.written.delete();
     memory.moved_from.delete();
@@ -559,6 +566,7 @@ module tnr_tb;
     frame_height = height;
     beats = params[P_BEATS];
     offer_period = 1;
+    frame_count_max = COUNT_MAX_RESET;
     take_bases();
   endtask
 
@@ -602,11 +610,64 @@ module tnr_tb;
       offer_period = params[P_ERR_FIRST + int'(params[P_ERR_COUNT])];
     if (offer_period == 0)
       fail($sformatf("%s/params.hex gives an offer period of 0", case_dir));
+    load_count_max();
     $display("[%0d] case %s: %0d x %0d, %0d beats, history %0d, read latency %0d, %0d error bursts, %0d output words",
              core_edge, name, frame_width, frame_height, beats, params[P_HIST_EN], params[P_READ_LATENCY],
              params[P_ERR_COUNT], mem_out.size());
     if (offer_period != 1)
       $display("[%0d] case %s: sources offer a beat at every %0d edges", core_edge, name, offer_period);
+    if (count_max_values.size() != 0)
+      $display("[%0d] case %s: COUNT_MAX %0d in frame 1 of %0d", core_edge, name, count_max_values[0],
+               count_max_values.size());
+  endtask
+
+  // Take COUNT_MAX of each frame from count_max.hex, or run one frame at the reset value
+  task automatic load_count_max();
+    int file;
+    count_max_values.delete();
+    file = $fopen({case_dir, "/count_max.hex"}, "r");
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh({case_dir, "/count_max.hex"}, count_max_values);
+      if (count_max_values.size() == 0)
+        fail($sformatf("%s/count_max.hex holds no value", case_dir));
+      foreach (count_max_values[frame])
+        if ((count_max_values[frame] & ~COUNT_MAX_MASK) != 0)
+          fail($sformatf("%s/count_max.hex gives %0d for frame %0d, beyond the 4-bit field", case_dir,
+                         count_max_values[frame], frame + 1));
+    end
+    frame_count_max = count_max_values.size() != 0 ? count_max_values[0] : COUNT_MAX_RESET;
+  endtask
+
+  // Load the second frame of a case, which reads the first frame's write buffers and writes its read buffers
+  task automatic load_second_frame();
+    logic [39:0] luma_base;
+    logic [39:0] chroma_base;
+    cam_beats.delete();
+    crd_beats.delete();
+    pix_expect.delete();
+    mem_out.delete();
+    $readmemh({case_dir, "/second_cam.hex"}, cam_beats);
+    $readmemh({case_dir, "/second_crd.hex"}, crd_beats);
+    $readmemh({case_dir, "/second_pix.hex"}, pix_expect);
+    $readmemh({case_dir, "/second_mem_out.hex"}, mem_out);
+    if (cam_beats.size() != beats || crd_beats.size() != beats || pix_expect.size() != beats || mem_out.size() == 0)
+      fail($sformatf("second frame files hold %0d camera, %0d coordinate, %0d pixel beats and %0d output words",
+                     cam_beats.size(), crd_beats.size(), pix_expect.size(), mem_out.size()));
+    luma_base = rd_luma_base;
+    chroma_base = rd_chroma_base;
+    rd_luma_base = wr_luma_base;
+    rd_chroma_base = wr_chroma_base;
+    wr_luma_base = luma_base;
+    wr_chroma_base = chroma_base;
+    memory.configure(frame_width, frame_height, params[P_PITCH], rd_luma_base, rd_chroma_base, wr_luma_base,
+                     wr_chroma_base);
+
+    // Keep the first frame's words, which are the second frame's history, and judge only new writes
+    memory.written.delete();
+    frame_count_max = count_max_values[1];
+    $display("[%0d] second frame loaded: reads 0x%010h and 0x%010h, writes 0x%010h and 0x%010h, %0d output words",
+             core_edge, rd_luma_base, rd_chroma_base, wr_luma_base, wr_chroma_base, mem_out.size());
   endtask
 
   // Give the tall frame's history words
@@ -901,6 +962,15 @@ module tnr_tb;
     apb_write(WR_LUMA_BASE_HI, {24'h0, wr_luma_base[39:32]});
     apb_write(WR_CHROMA_BASE_LO, wr_chroma_base[31:0]);
     apb_write(WR_CHROMA_BASE_HI, {24'h0, wr_chroma_base[39:32]});
+
+    // Leave COUNT_MAX alone while it holds the frame's value, so that cases without one never write it
+    if (frame_count_max !== count_max_held)
+      write_count_max(frame_count_max);
+  endtask
+
+  task automatic write_count_max(input logic [31:0] value);
+    apb_write(COUNT_MAX, value);
+    count_max_held = value & COUNT_MAX_MASK;
   endtask
 
   // Move the four planes across 8 MB and 4 GB boundaries, so that the address carries of the
@@ -1248,8 +1318,92 @@ module tnr_tb;
       fail($sformatf("%0d read bursts with history off", memory.read_bursts));
   endtask
 
+  // Hold every count the frame wrote to the frame's COUNT_MAX and report how many reached it
+  task automatic check_stored_counts();
+    longint index;
+    longint unsigned address;
+    longint unsigned luma_end;
+    longint unsigned chroma_end;
+    logic [127:0] word;
+    logic [3:0] count;
+    int unsigned luma_counts;
+    int unsigned chroma_counts;
+    int unsigned luma_at_ceiling;
+    int unsigned chroma_at_ceiling;
+    int unsigned highest;
+    luma_end = 64'(wr_luma_base) + 64'(frame_height) * 64'(params[P_PITCH]);
+    chroma_end = 64'(wr_chroma_base) + 64'(frame_height / 2) * 64'(params[P_PITCH]);
+    luma_counts = 0;
+    chroma_counts = 0;
+    luma_at_ceiling = 0;
+    chroma_at_ceiling = 0;
+    highest = 0;
+    if (memory.written.first(index) != 0) begin
+      do begin
+        address = 64'(MEMORY_ORIGIN) + 64'(index) * 16;
+        word = memory.words[index];
+        if (address >= 64'(wr_luma_base) && address < luma_end) begin
+          for (int part = 0; part < 8; part++) begin
+            count = word[16*part + 12 +: 4];
+            luma_counts++;
+            luma_at_ceiling += int'(32'(count) == frame_count_max);
+            highest = int'(count) > highest ? int'(count) : highest;
+            if (32'(count) > frame_count_max)
+              mismatch($sformatf("luma word at 0x%010h part %0d stores count %0d, above COUNT_MAX %0d", address, part,
+                                 count, frame_count_max));
+          end
+        end else if (address >= 64'(wr_chroma_base) && address < chroma_end) begin
+          for (int part = 0; part < 4; part++) begin
+            count = word[32*part + 24 +: 4];
+            chroma_counts++;
+            chroma_at_ceiling += int'(32'(count) == frame_count_max);
+            highest = int'(count) > highest ? int'(count) : highest;
+            if (32'(count) > frame_count_max)
+              mismatch($sformatf("chroma word at 0x%010h part %0d stores count %0d, above COUNT_MAX %0d", address,
+                                 part, count, frame_count_max));
+          end
+        end
+      end while (memory.written.next(index) != 0);
+    end
+    if (luma_counts != frame_width * frame_height || chroma_counts != frame_width * frame_height / 4)
+      fail($sformatf("the frame wrote %0d luma and %0d chroma counts, expected %0d and %0d", luma_counts, chroma_counts,
+                     frame_width * frame_height, frame_width * frame_height / 4));
+    $display("[%0d] stored counts at most %0d under COUNT_MAX %0d: %0d of %0d luma and %0d of %0d chroma at the ceiling",
+             core_edge, highest, frame_count_max, luma_at_ceiling, luma_counts, chroma_at_ceiling, chroma_counts);
+  endtask
+
+  // Run each frame of a count ceiling case at its COUNT_MAX; a second frame reads the first's history
+  task automatic test_count_max();
+    int unsigned frames;
+    frames = count_max_values.size();
+    if (frames == 0 || frames > 2)
+      fail($sformatf("case %s gives COUNT_MAX for %0d frames, expected 1 or 2", case_name, frames));
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX before the first frame");
+    for (int unsigned frame = 1; frame <= frames; frame++) begin
+      if (frame > 1) begin
+        apb_write(STATUS, DONE);
+        wait_core(8);
+        if (irq !== 1'b0)
+          fail("irq stays high after DONE was cleared");
+        source_enable = 0;
+        load_second_frame();
+      end
+      $display("[%0d] frame %0d of %0d at COUNT_MAX %0d", core_edge, frame, frames, frame_count_max);
+      if (frame == 1)
+        program_frame(0);
+      else
+        program_registers();
+      expect_register(COUNT_MAX, frame_count_max, "COUNT_MAX before START");
+      clear_streams();
+      start_frame();
+      finish_frame(32'h0, frame);
+      check_memory();
+      check_stored_counts();
+    end
+  endtask
+
   // Rewrite the luma table in mid-frame
-  task automatic test_table_write();
+  task automatic run_table_write_frame();
     load_second_table();
     table_mode = 1;
     program_frame(0);
@@ -1271,6 +1425,63 @@ module tnr_tb;
     finish_frame(32'h0, 1);
     check_memory();
     report_table_classes();
+
+    // Leave table mode
+    table_mode = 0;
+    table_start_edge = 0;
+    table_end_edge = 0;
+  endtask
+
+  // Reset the core between phases
+  task automatic reset_core_between_phases();
+    $display("[%0d] core reset before the next phase", core_edge);
+    source_enable = 0;
+    @(posedge clk_core);
+    #(core_period_ns * 0.75);
+    monitor_enable = 0;
+    memory.check_enable = 0;
+    bready_expected = 0;
+    rst_core_n = 1'b0;
+    wait_core(24);
+    check_core_controls_low("core reset between phases");
+    #(core_period_ns * 0.8);
+    rst_core_n = 1'b1;
+    wait_core(BREADY_EDGES);
+    @(negedge clk_core);
+    monitor_enable = 1;
+    memory.check_enable = 1;
+    bready_expected = 1;
+    wait_apb(4);
+    expect_register(STATUS, 32'h0, "STATUS after the core reset between phases");
+    expect_register(FRAME_COUNT, 32'h0, "FRAME_COUNT after the core reset between phases");
+    expect_register(LUMA_TABLE + 12'h0FC, 32'h0, "LUMA_TABLE[63] after the core reset between phases");
+    count_max_held = COUNT_MAX_RESET;
+  endtask
+
+  // Run every table_write phase
+  // The count ceiling cases, which change COUNT_MAX between frames, share this run because
+  // sign-off allows at most twelve runs. Each starts from a core reset, as its case expects.
+  task automatic test_table_write();
+    string names [$];
+    int unsigned phases;
+
+    names = '{"count_max_frames", "count_max_lowered", "count_max_zero"};
+    phases = names.size() + 1;
+    $display("[%0d] phase 1 of %0d: %s, luma table rewritten in mid-frame", core_edge, phases, case_name);
+    run_table_write_frame();
+    $display("[%0d] phase 1 of %0d: %s passed", core_edge, phases, case_name);
+
+    // Run the count ceiling cases
+    foreach (names[index]) begin
+      case_name = names[index];
+      $display("[%0d] phase %0d of %0d: %s, COUNT_MAX written between frames", core_edge, index + 2, phases,
+               case_name);
+      reset_core_between_phases();
+      load_case(case_name);
+      test_count_max();
+      $display("[%0d] phase %0d of %0d: %s passed", core_edge, index + 2, phases, case_name);
+    end
+    $display("[%0d] table_write phases: %0d of %0d passed", core_edge, phases, phases);
   endtask
 
   task automatic report_table_classes();
@@ -1303,6 +1514,11 @@ module tnr_tb;
     program_frame(0);
     clear_streams();
     start_frame();
+
+    // Change COUNT_MAX after START, which the running frame must ignore and the core reset must restore
+    write_count_max(32'd6);
+    expect_register(COUNT_MAX, 32'd6, "COUNT_MAX written after START");
+    $display("[%0d] COUNT_MAX written after START, %0d beats accepted", core_edge, accepted);
     wait (accepted >= beats / 3);
     @(posedge clk_core);
     $display("[%0d] core reset in mid-traffic: %0d beats accepted, %0d pixel beats out, %0d read bursts pending, %0d write bursts done",
@@ -1385,6 +1601,8 @@ module tnr_tb;
     expect_register(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after core reset");
     expect_register(LUMA_TABLE + 12'h010, 32'h0, "LUMA_TABLE[4] after core reset");
     expect_register(CHROMA_TABLE + 12'h0FC, 32'h0, "CHROMA_TABLE[63] after core reset");
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX after core reset");
+    count_max_held = COUNT_MAX_RESET;
 
     // Restart the sources at the frame boundary and run the whole frame
     source_enable = 0;
@@ -1421,6 +1639,10 @@ module tnr_tb;
     program_frame(0);
     clear_streams();
     start_frame();
+
+    // Change COUNT_MAX after START, which the running frame must ignore and the APB reset must keep
+    write_count_max(32'd6);
+    $display("[%0d] COUNT_MAX written after START, %0d beats accepted", core_edge, accepted);
     wait (accepted >= beats / 4);
     old_size = {4'h0, params[P_HEIGHT][11:0], 4'h0, params[P_WIDTH][11:0]};
     new_size = ~old_size & 32'h0FFF_0FFF;
@@ -1452,6 +1674,7 @@ module tnr_tb;
       fail($sformatf("FRAME_SIZE reads %08h after the held write, neither the old %08h nor the new %08h", data,
                      old_size, new_size));
     $display("[%0d] FRAME_SIZE after the held write: %s value", core_edge, data === new_size ? "new" : "old");
+    expect_register(COUNT_MAX, 32'd6, "COUNT_MAX after an APB reset, which leaves the core's registers");
     if (accepted == accepted_at_reset)
       fail("the core took no beat while the APB slave was in reset");
 
@@ -1548,6 +1771,8 @@ module tnr_tb;
     bready_expected = 1;
     wait_apb(4);
     expect_register(MOTION, 32'h0, "MOTION after a core reset in test mode");
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX after a core reset in test mode");
+    count_max_held = COUNT_MAX_RESET;
 
     // Return to function mode
     @(negedge clk_apb);
@@ -1571,7 +1796,7 @@ module tnr_tb;
     logic error;
     logic [11:0] rw_address [13];
     logic [31:0] rw_mask [13];
-    logic [11:0] unmapped [8];
+    logic [11:0] unmapped [7];
     logic [31:0] pattern;
     logic [39:0] saved_base;
 
@@ -1579,6 +1804,7 @@ module tnr_tb;
     $display("[%0d] checking reset values", core_edge);
     for (int address = 0; address <= 16'h40; address += 4)
       expect_register(12'(address), 32'h0, "reset value");
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX reset value");
     for (int index = 0; index < 64; index++) begin
       expect_register(LUMA_TABLE + 12'(4 * index), 32'h0, "luma table reset value");
       expect_register(CHROMA_TABLE + 12'(4 * index), 32'h0, "chroma table reset value");
@@ -1601,6 +1827,22 @@ module tnr_tb;
       end
       apb_write(rw_address[index], 32'h0);
     end
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX after the other registers were written");
+
+    // Check COUNT_MAX, read-write in bits 3:0 with the upper bits reading 0
+    $display("[%0d] checking COUNT_MAX", core_edge);
+    foreach (pattern_list[item]) begin
+      write_count_max(pattern_list[item]);
+      expect_register(COUNT_MAX, pattern_list[item] & COUNT_MAX_MASK, "COUNT_MAX read back");
+    end
+    for (int value = 0; value < 16; value++) begin
+      write_count_max(32'hFFFF_FFF0 | 32'(value));
+      expect_register(COUNT_MAX, 32'(value), "COUNT_MAX read back with the upper bits written");
+    end
+    write_count_max(32'h0000_0010);
+    expect_register(COUNT_MAX, 32'h0, "COUNT_MAX after writing bit 4 alone");
+    write_count_max(COUNT_MAX_RESET);
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX restored");
     apb_write(CTRL, HIST_EN);
     expect_register(CTRL, HIST_EN, "CTRL with HIST_EN set");
     apb_write(CTRL, 32'h0);
@@ -1618,7 +1860,7 @@ module tnr_tb;
 
     // Check unmapped offsets
     $display("[%0d] checking unmapped offsets", core_edge);
-    unmapped = '{12'h044, 12'h048, 12'h0FC, 12'h100, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
+    unmapped = '{12'h048, 12'h0FC, 12'h100, 12'h3FC, 12'h600, 12'h800, 12'hFFC};
     foreach (unmapped[index]) begin
       apb.access(1'b1, unmapped[index], 32'hFFFF_FFFF, data, error);
       if (error !== 1'b1)
@@ -1631,6 +1873,7 @@ module tnr_tb;
     expect_register(LUMA_TABLE, luma_pattern(0), "luma table entry 0 after unmapped writes");
     expect_register(CHROMA_TABLE, chroma_pattern(0), "chroma table entry 0 after unmapped writes");
     expect_register(CTRL, 32'h0, "CTRL after unmapped writes");
+    expect_register(COUNT_MAX, COUNT_MAX_RESET, "COUNT_MAX after unmapped writes");
 
     // Check the read-only registers ignore writes without an error
     apb_write(FRAME_COUNT, 32'hFFFF_FFFF);
@@ -1887,6 +2130,7 @@ module tnr_tb;
       "table_write": test_table_write();
       "regs": test_regs();
       "window": test_window();
+      "count_max_frames", "count_max_lowered", "count_max_zero": test_count_max();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -17,6 +17,7 @@
   localparam logic [11:0] FRAME_COUNT = 12'h038;
   localparam logic [11:0] STALL_CYCLES = 12'h03C;
   localparam logic [11:0] WAIT_CYCLES = 12'h040;
+  localparam logic [11:0] COUNT_MAX = 12'h044;
   localparam logic [11:0] LUMA_TABLE = 12'h400;
   localparam logic [11:0] CHROMA_TABLE = 12'h500;
 
@@ -28,3 +29,7 @@
   localparam logic [31:0] RD_ERR = 32'h04;
   localparam logic [31:0] WR_ERR = 32'h08;
   localparam logic [31:0] BUF_ERR = 32'h10;
+
+  // COUNT_MAX field and reset value
+  localparam logic [31:0] COUNT_MAX_MASK = 32'h0000_000F;
+  localparam logic [31:0] COUNT_MAX_RESET = 32'd15;
