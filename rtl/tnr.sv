@@ -93,6 +93,7 @@ module tnr
 
   // Result slots
   logic                 credit_ok;
+  logic                 credit_spare;
   logic [SLOT_BITS-1:0] alloc_slot;
   logic                 accept;
   logic [SLOT_BITS-1:0] accept_slot;
@@ -195,6 +196,7 @@ module tnr
     .cfg_rd_chroma_base (cfg_rd_chroma_base),
     .cfg_pitch          (cfg_pitch),
     .credit_ok          (credit_ok),
+    .credit_spare       (credit_spare),
     .alloc_slot         (alloc_slot),
     .accept             (accept),
     .accept_slot        (accept_slot),
@@ -250,6 +252,7 @@ module tnr
     .port_block          (core_port_block),
     .scan_en             (scan_en),
     .credit_ok           (credit_ok),
+    .credit_spare        (credit_spare),
     .alloc_slot          (alloc_slot),
     .accept              (accept),
     .accept_slot         (accept_slot),

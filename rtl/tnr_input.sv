@@ -18,6 +18,7 @@ module tnr_input
   input  logic [11:0]          cfg_height,
   input  logic                 cfg_hist_en,
   input  logic                 credit_ok,
+  input  logic                 credit_spare,
   input  logic [SLOT_BITS-1:0] alloc_slot,
   output logic                 accept,
   output logic [SLOT_BITS-1:0] accept_slot,
@@ -58,6 +59,9 @@ module tnr_input
   logic [5:0]  next_stripe;
   logic [10:0] next_need;
   logic        next_rows_ok;
+  logic        more;
+  logic        credit_next;
+  logic        rows_next;
   logic        waiting;
   logic        waited;
   logic        waited_late;
@@ -185,20 +189,20 @@ module tnr_input
   assign rows_ok = !cfg_hist_en || (ready_stripe > stripe) || ((ready_stripe == stripe) && (ready_row > need_row));
 
   // Check the rows of the quad row that follows a row end
-  // A quad row never needs fewer rows than the one before it, so this check also holds
-  // for the row end beat itself when it is not taken.
   assign next_stripe = stripe_end ? stripe + 6'd1 : stripe;
   assign next_need = stripe_end ? first_need : need_row_next;
   assign next_rows_ok = !cfg_hist_en || (ready_stripe > next_stripe) ||
                         ((ready_stripe == next_stripe) && (ready_row > next_need));
 
   // Offer the next beat
-  // Ready is decided a cycle ahead from registered state only. It assumes a transfer in
-  // the current ready cycle, so after a possible quad row end it checks the next quad
-  // row's window rows.
-  assign waiting = active && !(credit_ok && rows_ok);
-  assign ready_next = active && credit_ok && ((ready && row_end) ? next_rows_ok : rows_ok) &&
-                      !((ready || port_busy) && skid_next);
+  // The readies and the wait count are decided together a cycle ahead, for the beat
+  // that follows this cycle's transfer or, with none, for the same beat. The frame's
+  // last beat ends the frame for both.
+  assign more = active && !(handshake && frame_end);
+  assign credit_next = handshake ? credit_ok : credit_spare;
+  assign rows_next = (handshake && row_end) ? next_rows_ok : rows_ok;
+  assign waiting = more && !(credit_next && rows_next);
+  assign ready_next = more && credit_next && rows_next && !((handshake || port_busy) && skid_next);
 
   always_ff @(posedge clk) begin
     if (rst || port_block) begin

@@ -12,6 +12,7 @@ module tnr_result_buffer
 
   // Slot allocation
   output logic                 credit_ok,
+  output logic                 credit_spare,
   output logic [SLOT_BITS-1:0] alloc_slot,
   input  logic                 accept,
   input  logic [SLOT_BITS-1:0] accept_slot,
@@ -547,6 +548,10 @@ module tnr_result_buffer
   // whatever happens in this one
   assign credit_ok  = ((used_count + COUNT_BITS'(accept)) <= COUNT_BITS'(OUT_SLOTS - 2)) &&
                       ((read_count + COUNT_BITS'(accept)) <= COUNT_BITS'(CAMERA_SLOTS - 2));
+
+  // Promise the same when no beat is taken in this cycle
+  assign credit_spare = ((used_count + COUNT_BITS'(accept)) <= COUNT_BITS'(OUT_SLOTS - 1)) &&
+                        ((read_count + COUNT_BITS'(accept)) <= COUNT_BITS'(CAMERA_SLOTS - 1));
   assign alloc_slot = alloc_pointer + SLOT_BITS'(accept);
 
   assign idle = (used_count == '0) && !pix_valid && !skid_valid;
