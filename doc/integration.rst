@@ -146,6 +146,9 @@ Clocks
      - 10 ns
      - Scan shift at 100 MHz under the same clock names.
 
+The block is specified and signed off at these periods only, at any phase
+between the two clocks, since they are asynchronous.
+
 The ``clk_core`` tree is held to 350 ps of insertion delay at the latest flop
 at SS with the 5% late derate, and to 80 ps of skew at the port registers,
 which must lie within 45 ps of their mean arrival at every corner. The
@@ -249,8 +252,8 @@ Resets and their sequencing
 ``rst_core_n`` and ``rst_apb_n`` are active-low inputs that may change at any
 time. The block synchronizes both assertion and release to its own clocks, so
 no port control output changes between clock edges. Both resets need their
-clock running, and you must hold each low for at least 40 ns (four
-``clk_apb`` cycles) with both clocks running.
+clock running, and you must hold each low for at least four ``clk_apb``
+cycles and at least 40 ns with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +285,7 @@ clock running, and you must hold each low for at least 40 ns (four
        effect, never partly, and a held access completes with PSLVERR
        after the reset.
 
-While the core is in reset, and for a few ``clk_apb`` cycles after
+While the core is in reset, and for four ``clk_apb`` cycles after
 ``rst_core_n`` rises, APB accesses complete with PSLVERR. Software should
 treat PSLVERR at those times as "not ready" and repeat the access.
 

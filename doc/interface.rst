@@ -254,7 +254,8 @@ After START the block takes exactly (W/2) x (H/2) beats, in the order of
 is the frame's first quad, because the streams carry no frame marker. The
 readies are low outside a frame, while the window rows of the next quad row
 are not ready, while no result slot is free, and while the issue stage holds a
-beat.
+beat. With ``LANES`` other than 4 they are also low while the pixel queue is
+full, and those cycles count in neither ``STALL_CYCLES`` nor ``WAIT_CYCLES``.
 
 ``pix_valid`` and ``pix_data`` stay unchanged until the beat transfers at an
 edge with ``pix_ready`` high. Beats leave in the order they were taken. A
@@ -422,7 +423,9 @@ write to a read-only register or field is ignored without an error.
      - 1
      - DONE
      - W1C
-     - Set when a frame is done, in the cycle that BUSY falls.
+     - Set when a frame is done, in the cycle that BUSY falls, three
+       ``clk_core`` cycles after the later of the frame's last pixel-out
+       handshake and its last write response.
    * - STATUS
      - 2
      - RD_ERR
@@ -594,7 +597,7 @@ Where requests meet
      - The frame keeps the values sampled at START. A read returns the
        written value, which the next START samples.
    * - START while BUSY
-     - Ignored, without an error. HIST_EN in the same write is stored for the
+     - Ignored, without PSLVERR or BUF_ERR. HIST_EN in the same write is stored for the
        next frame.
    * - START and HIST_EN in one write
      - The frame uses the HIST_EN of that write.
@@ -624,8 +627,9 @@ Where requests meet
        ``clk_apb`` edges after ``rst_apb_n`` rises is not seen, so it ends
        with PSLVERR and no effect. Later accesses are served normally.
    * - APB access in the first cycles after ``rst_core_n`` rises
-     - The access completes normally or with PSLVERR, depending on when the
-       APB side sees the core leave reset, and the order is free. It never
+     - An access in the first four ``clk_apb`` cycles completes normally or
+       with PSLVERR, depending on when the APB side sees the core leave
+       reset, and the order is free. It never
        hangs, and one served normally reaches a core that is out of reset.
    * - stream beats after ``rst_core_n``
      - The readies stay low until START. The camera source, warp unit and
@@ -657,5 +661,5 @@ edges of the domain's clock from the edge after the reset pin changes:
 
 A transfer at edge 3 or earlier is taken by logic that is still running, and
 the reset then clears it. No transfer happens from edge 4 on while the reset
-lasts. Hold each reset low for at least 40 ns (four ``clk_apb`` cycles) with
-both clocks running, so that the APB side sees a core reset.
+lasts. Hold each reset low for at least four ``clk_apb`` cycles and at least
+40 ns with both clocks running, so that the APB side sees a core reset.

@@ -145,8 +145,10 @@ A conflict-free beat with ``pix_ready`` high therefore shows on the pixel-out
 port 14 cycles after its coordinate handshake. A slot's credit returns when
 its beat enters the two-entry output stage and, for the write-back, one cycle
 after the last beat of its half enters the W data register, so up to 34 beats
-can be in flight. ``STALL_CYCLES``, ``WAIT_CYCLES`` and ``RD_ERR`` update one
-cycle after their event. The bound is 18 cycles, so four
+can be in flight. ``STALL_CYCLES`` counts a held cycle at the second ``clk_core`` edge after
+it, and ``WAIT_CYCLES`` a held-off edge at the third edge after it.
+``RD_ERR`` is set at the third edge after the handshake of the erroring read
+beat, and ``irq`` rises at the fourth. The bound is 18 cycles, so four
 stages stay free for timing repair. Each cycle that the issue stage holds a
 beat adds one cycle to that beat's latency. With ``LANES`` other than 4 the
 pixel queue in front of the issue stage adds its own delay, and the latency
@@ -398,8 +400,9 @@ cover and what they leave out are described in :doc:`window_proof`.
 Read latency tolerance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The fill tolerates 300 ns (330 cycles) of AXI read latency at 1.5 pixels a
-cycle. At that rate a window row of 128 pixels takes 85 cycles. The slot of a
+With ``LANES`` = 4 or 6 the fill tolerates 300 ns (330 cycles) of AXI read
+latency at 1.5 pixels a cycle. With ``LANES`` = 3 the block stays just under
+1.5 pixels a cycle at that latency. At 1.5 pixels a cycle a window row of 128 pixels takes 85 cycles. The slot of a
 row is freed 11 window rows before the first quad row that needs it, and its
 48 beats take 48 cycles of the read channel, so a burst may wait 11 x 85 - 48
 = 887 cycles, less the time it queues behind other bursts.
@@ -486,8 +489,9 @@ pixels by 2 rows), and sends three bursts in this order:
 x0 is the first luma column of the half row, a multiple of 32. The two halves
 of the slot ring make the gather buffer double-buffered. Because a half's
 slots stay held until its last write beat loads, this credit loop, and not
-the fill, stops the input for about 13 cycles in every 32 beats when the fill
-is not the limit (the ``nohist`` case shows it). A separate gather copy would
+the fill, stops the input for at most 14 cycles in every 32 beats when the
+fill is not the limit, with ``LANES`` = 4 or 6 (the ``nohist`` case shows it).
+With ``LANES`` = 3 the issue rate binds first. A separate gather copy would
 remove it for about 2,900 flip-flops. The write address may lead or trail the write data.
 A frame is done when every quad has left and every write response has
 returned.
@@ -585,8 +589,12 @@ These things lower the rate from the fill bound:
   write-back`_.
 * Stripe starts. The fill loads the next stripe's rows 0 to 10 (528 beats)
   into the slots that the current stripe frees during its last quad rows, in
-  frame order like any other rows, so a stripe start costs no extra fill time
-  while the read channel keeps delivering. A read-channel gap near the end of
+  frame order like any other rows. When H/2 mod 32 is 0 or 22 to 31, a stripe
+  start therefore costs no extra fill time while the read channel keeps
+  delivering. For H/2 mod 32 from 1 to 21, some of rows 0 to 10 need slots
+  that hold the current stripe's last 11 rows, which only its last quad row
+  frees, so the fill stops until then and the next stripe waits about one
+  more read latency. The product height is not affected. A read-channel gap near the end of
   a stripe shows as waiting at the next stripe's first quad row, counted in
   ``WAIT_CYCLES``.
 * Back-pressure on ``pix_ready`` or the AXI write port, through the credits,
@@ -610,6 +618,11 @@ its valid and ready are both high as edge n arrives. A pixel-out beat shows
 at edge m when ``pix_valid`` and the beat's ``pix_data`` are driven from edge
 m on.
 
+* Workload: a 128 x 128 frame of a textured scene with a moving object,
+  seen through a head motion of 1.5 degrees of rotation, a zoom of 1.012 and
+  a shift of (2.3, -1.6) pixels, with camera noise of 18 luma and 10 chroma
+  codes (standard deviation) and read data 275 cycles after each AR
+  (``tests/cases/workload``, ``model/gen_cases.py``).
 * Throughput: with the camera and coordinate sources always valid and
   ``pix_ready`` always high, ``pixels_per_cycle = 4 x accepted beats /
   (cycles from the first to the last accepted beat + 1)``. The workload run
@@ -1014,9 +1027,9 @@ levels, about 212 ps, from the root to the gates
 (``runs/clock_tree_trials.rst``). It still builds the small ``clk_apb``
 tree.
 
-The upper nets, which drive only clock buffers, are routed on M5 to M7 at
-double spacing, and the trunk at 0.16 um width on M6 and M7, the widest step
-of their width table short of the power straps. Global routing keeps the
+The upper nets, which drive only clock buffers, take the default rule. Only
+the trunk takes a wide rule, 0.16 um on M6 and M7, the widest step of their
+width table short of the power straps. Global routing keeps the
 clock nets that do not drive registers on M5 to M7.
 
 The macros' clock pins are taken off the tree while it is built. Each is

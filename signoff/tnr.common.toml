@@ -95,14 +95,14 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["core_reset.sync_stage"]
 modes = ["func"]
-reason = "asynchronous assertion, two-stage synchronized release; test_mode bypasses it in the shift mode"
+reason = "assertion and release each pass two flops on the domain's clock (tnr_reset_sync); test_mode bypasses it in the shift mode"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_apb_n"]
 to = ["apb_reset.sync_stage"]
 modes = ["func"]
-reason = "asynchronous assertion, two-stage synchronized release; test_mode bypasses it in the shift mode"
+reason = "assertion and release each pass two flops on the domain's clock (tnr_reset_sync); test_mode bypasses it in the shift mode"
 
 [[crossing]]
 scheme = "synchroniser"
