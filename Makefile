@@ -21,25 +21,21 @@ lint:
 signoff-ci:
 	signoff run signoff/tnr.toml --only lock,design,bench
 
-# Rebuild the release to GDS and its views and the count ceiling ECO on its
-# layout, then run the project's checks on both and the two sign-off runs
-# side by side, each of which records its figures in runs/signoff.csv; a
-# failing check does not stop the others
+# Rebuild the block to GDS and its views, then run the project's checks and
+# the sign-off run, which records its figures in runs/signoff.csv; a failing
+# check does not stop the others
 PROJECT_CHECKS = flow-check scan-shift reset-x checks
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 12
 
-signoff: flow-gds flow-views eco-layout eco1-design
+signoff: flow-gds flow-views
 	@status=0; \
-	for check in $(PROJECT_CHECKS) eco-checks; do \
+	for check in $(PROJECT_CHECKS); do \
 	  echo "signoff: project check $$check"; \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: project check $$check FAILED"; status=1; }; \
 	done; \
 	mkdir -p build/signoff; \
-	signoff run signoff/tnr.toml -j $(SIGNOFF_CORES) --record > build/signoff/tnr.log 2>&1 & release=$$!; \
-	signoff run signoff/tnr_eco1.toml -j $(SIGNOFF_CORES) --record > build/signoff/tnr_eco1.log 2>&1 & eco=$$!; \
-	wait $$release || status=1; \
-	wait $$eco || status=1; \
-	tail -n 3 build/signoff/tnr.log build/signoff/tnr_eco1.log; \
+	signoff run signoff/tnr.toml -j $(SIGNOFF_CORES) --record > build/signoff/tnr.log 2>&1 || status=1; \
+	tail -n 3 build/signoff/tnr.log; \
 	exit $$status
 
 -include model/model.mk
@@ -51,7 +47,6 @@ signoff: flow-gds flow-views eco-layout eco1-design
 -include flow/flow.mk
 -include flow/handoff.mk
 -include scripts/checks.mk
--include eco/eco.mk
 
 # Run what CI runs
 ci-test:
