@@ -9,8 +9,10 @@ TB_SOURCES := $(sort $(wildcard tb/tnr_tb*.sv))
 TB_INCLUDES := $(sort $(wildcard tb/*.svh tb/models/*.svh))
 
 # List the sign-off runs
-# These are design.json's runs. table_write also runs the count ceiling cases, and
-# make sim-one TEST=count_max_zero runs one of them alone.
+# These are design.json's runs, at most twelve for sign-off. table_write also runs the
+# count ceiling cases, nohist the frame_end frames and backpressure the wait_count frames,
+# and make sim-one TEST=count_max_zero or TEST=frame_end runs one of them alone. A bench
+# built with another LANES takes PLUSARGS=+lanes=N.
 TB_TESTS := workload still latency conflict backpressure reset_core reset_apb axi_error nohist table_write regs window
 TB_PERIOD_NS := 0.909
 TB_VERILATOR := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 --top-module tnr_tb

@@ -160,6 +160,34 @@ module tnr_tb;
   longint       table_end_edge = 0;
   logic [31:0]  pattern_list [3] = '{32'hFFFF_FFFF, 32'hA5C3_5A3C, 32'h1234_5678};
 
+  // Stream and sink patterns
+  localparam int CAM_PATTERN = 0;
+  localparam int CRD_PATTERN = 1;
+  localparam int PIX_PATTERN = 2;
+  int unsigned  pattern_percent [3] = '{100, 100, 100};
+  bit           pattern_high [3] = '{1, 1, 1};
+  int unsigned  pattern_left [3] = '{0, 0, 0};
+  int unsigned  pattern_state = 32'h2F6B_4D1B;
+
+  // Source frame ends
+  bit           source_carry = 0;
+  bit           source_stop = 0;
+  bit           sources_carried = 0;
+
+  // Port monitor state
+  int unsigned  lanes = 4;
+  bit           port_enable = 0;
+  bit           port_frame_open = 0;
+  bit           port_closed = 0;
+  bit           port_start_done = 0;
+  int unsigned  port_frame = 0;
+  int unsigned  port_beats = 0;
+  int unsigned  port_held = 0;
+  int unsigned  port_held_late = 0;
+  longint       port_last_edge = 0;
+  logic [31:0]  stall_read = '0;
+  logic [31:0]  wait_read = '0;
+
   tnr_tb_apb_master apb (
     .clk     (clk_apb),
     .psel    (apb_psel),
@@ -225,6 +253,43 @@ module tnr_tb;
     return $sformatf("stripe %0d quad row %0d column %0d", index / per_stripe, index % per_stripe / 32, index % 32);
   endfunction
 
+  // Step the pattern generator
+  function automatic int unsigned next_pattern();
+    pattern_state ^= pattern_state << 13;
+    pattern_state ^= pattern_state >> 17;
+    pattern_state ^= pattern_state << 5;
+    return pattern_state;
+  endfunction
+
+  // Set a pattern's share of high edges
+  task automatic set_pattern(input int index, input int unsigned percent);
+    if (percent != 100 && (percent < 50 || percent > 66))
+      fail($sformatf("pattern %0d set to %0d%%, outside 50 to 66%% and not 100%%", index, percent));
+    pattern_percent[index] = percent;
+    pattern_high[index] = 1;
+    pattern_left[index] = 0;
+  endtask
+
+  // Step a pattern by one edge and return its level
+  // High runs last 1 to 3 edges. A low run lasts 1 edge, or 1 to 3 with the probability that
+  // gives the pattern its share, so both run lengths stay within 1 to 3 from 50 to 66 percent.
+  function automatic bit pattern_step(input int index);
+    int unsigned low_mean;
+    if (pattern_percent[index] >= 100)
+      return 1'b1;
+    if (pattern_left[index] == 0) begin
+      pattern_high[index] = !pattern_high[index];
+      if (pattern_high[index]) begin
+        pattern_left[index] = 1 + next_pattern() % 3;
+      end else begin
+        low_mean = 200 * (100 - pattern_percent[index]) / pattern_percent[index];
+        pattern_left[index] = next_pattern() % 100 < low_mean - 100 ? 1 + next_pattern() % 3 : 1;
+      end
+    end
+    pattern_left[index]--;
+    return pattern_high[index];
+  endfunction
+
   // Count clock edges
   always @(posedge clk_core)
     core_edge <= core_edge + 1;
@@ -234,7 +299,7 @@ module tnr_tb;
 
   // Decide whether a source offers its next beat this cycle
   function automatic bit source_offers();
-    if (!source_enable || source_index > beats)
+    if (!source_enable || source_index > beats || (source_stop && source_index == beats))
       return 1'b0;
     if (source_interval > 1 && core_edge % longint'(source_interval) != 0)
       return 1'b0;
@@ -244,7 +309,11 @@ module tnr_tb;
   // Drive the camera and coordinate sources
   always @(posedge clk_core) begin
     logic transfer;
+    bit cam_willing;
+    bit crd_willing;
     transfer = cam_valid && crd_valid && cam_ready === 1'b1;
+    cam_willing = pattern_step(CAM_PATTERN);
+    crd_willing = pattern_step(CRD_PATTERN);
     if (monitor_enable) begin
       if ($isunknown({cam_ready, crd_ready}))
         fail($sformatf("cam_ready or crd_ready is unknown (%b %b)", cam_ready, crd_ready));
@@ -275,6 +344,10 @@ module tnr_tb;
       end
       source_index++;
       progress++;
+
+      // Offer the next frame's first quad from the next edge on
+      if (source_carry && source_index == beats)
+        source_index = 0;
     end
 
     if (source_restart) begin
@@ -284,7 +357,7 @@ module tnr_tb;
       crd_valid <= 1'b0;
     end else begin
       if (!cam_valid || transfer) begin
-        if (source_offers()) begin
+        if (cam_willing && source_offers()) begin
           cam_valid <= 1'b1;
           cam_data <= source_index < beats ? cam_beats[source_index] : ~cam_beats[0];
         end else begin
@@ -292,7 +365,7 @@ module tnr_tb;
         end
       end
       if (!crd_valid || transfer) begin
-        if (source_offers()) begin
+        if (crd_willing && source_offers()) begin
           crd_valid <= 1'b1;
           crd_data <= source_index < beats ? crd_beats[source_index] : crd_beats[0];
         end else begin
@@ -375,7 +448,7 @@ module tnr_tb;
     end else begin
       pix_held = 0;
     end
-    pix_ready <= sink_random ? next_random() % 3 != 0 : 1'b1;
+    pix_ready <= sink_random ? next_random() % 3 != 0 : pattern_step(PIX_PATTERN);
   end
 
   // Check the remaining port controls
@@ -392,6 +465,47 @@ module tnr_tb;
                        crd_ready, pix_valid, axr_arvalid, axw_awvalid, axw_wvalid));
       if (axw_awvalid && axw_awready)
         check_write_order(axw_awaddr);
+    end
+  end
+
+  // Name a count of edges
+  function automatic string edges_text(input longint edges);
+    return edges == 1 ? "1 edge" : $sformatf("%0d edges", edges);
+  endfunction
+
+  // Count each frame's beats and held-off edges at the ports
+  // A frame opens as its START write begins and closes at its last beat. From then on until
+  // the next START the readies must stay low and no beat may transfer.
+  always @(posedge clk_core) begin
+    bit offered;
+    bit taken;
+    if (port_enable) begin
+      offered = cam_valid === 1'b1 && crd_valid === 1'b1;
+      taken = offered && cam_ready === 1'b1;
+      if (taken && !port_frame_open) begin
+        if (port_frame == 0)
+          fail("a beat was taken before the first START");
+        fail($sformatf("beat %0d of frame %0d was taken %s after the frame's last beat, before the next START",
+                       port_beats + 1, port_frame, edges_text(core_edge - port_last_edge)));
+      end
+      if (port_closed && cam_ready !== 1'b0) begin
+        if (port_frame == 0)
+          fail($sformatf("the readies are %b before the first START", cam_ready));
+        fail($sformatf("the readies are %b %s after frame %0d's last beat, before the next START", cam_ready,
+                       edges_text(core_edge - port_last_edge), port_frame));
+      end
+      if (port_frame_open && taken) begin
+        port_beats++;
+        if (port_beats == beats) begin
+          port_frame_open = 0;
+          port_closed = 1;
+          port_last_edge = core_edge;
+        end
+      end else if (port_frame_open && offered) begin
+        port_held++;
+        if (port_start_done)
+          port_held_late++;
+      end
     end
   end
 
@@ -694,10 +808,17 @@ module tnr_tb;
   endfunction
 
   // Build the tall frame as a loaded case
+  task automatic build_tall_case();
+    build_still_case(TALL_CASE, TALL_WIDTH, TALL_HEIGHT, 1, 40);
+  endtask
+
+  // Build a still frame as a loaded case
   // Every source lies on its own pixel and every camera value equals the history there, so
   // each pixel leaves unchanged and stores its history count plus one. A tap of a wrong window
-  // row or word changes the pixel, because blend factors stay at 128 or below.
-  task automatic build_tall_case();
+  // row or word changes the pixel, because blend factors stay at 128 or below. With history
+  // off each pixel leaves as the camera value and stores count 0.
+  task automatic build_still_case(input string name, input int unsigned width, input int unsigned height,
+                                  input bit history, input int unsigned read_latency);
     logic [39:0] row_address;
     logic [127:0] word_in;
     logic [127:0] word_out;
@@ -707,35 +828,37 @@ module tnr_tb;
     int unsigned x0;
     int unsigned pitch;
     int unsigned index;
-    $display("[%0d] building case %s: %0d x %0d, sources on the pixels, camera equal to the history", core_edge,
-             TALL_CASE, TALL_WIDTH, TALL_HEIGHT);
+    $display("[%0d] building case %s: %0d x %0d, history %0d, sources on the pixels, camera equal to the history",
+             core_edge, name, width, height, history);
     forget_case();
 
-    set_built_case(TALL_WIDTH, TALL_HEIGHT, 32'h0004_0080, 32'h0008_00C0, 32'h000C_0100);
+    set_built_case(width, height, 32'h0004_0080, 32'h0008_00C0, 32'h000C_0100);
+    params[P_HIST_EN] = 32'(history);
+    params[P_READ_LATENCY] = read_latency;
     pitch = params[P_PITCH];
 
     // Fill the read buffers and expect each history word back with its count plus one
-    for (int unsigned y = 0; y < TALL_HEIGHT; y++) begin
+    for (int unsigned y = 0; y < height; y++) begin
       row_address = 40'(y * pitch);
-      for (int unsigned x = 0; x < TALL_WIDTH; x += 8) begin
+      for (int unsigned x = 0; x < width; x += 8) begin
         for (int unsigned part = 0; part < 8; part++) begin
           luma = tall_luma(x + part, y);
           word_in[16*part +: 16] = luma;
-          word_out[16*part +: 16] = {luma[15:12] + 4'd1, luma[11:0]};
+          word_out[16*part +: 16] = {history ? luma[15:12] + 4'd1 : 4'd0, luma[11:0]};
         end
         memory.words[tall_word(rd_luma_base + row_address + 40'(2 * x))] = word_in;
         mem_out[tall_word(wr_luma_base + row_address + 40'(2 * x))] = word_out;
       end
     end
-    for (int unsigned cy = 0; cy < TALL_HEIGHT / 2; cy++) begin
+    for (int unsigned cy = 0; cy < height / 2; cy++) begin
       row_address = 40'(cy * pitch);
-      for (int unsigned cx = 0; cx < TALL_WIDTH / 2; cx += 4) begin
+      for (int unsigned cx = 0; cx < width / 2; cx += 4) begin
         word_in = '0;
         word_out = '0;
         for (int unsigned part = 0; part < 4; part++) begin
           chroma = tall_chroma(cx + part, cy);
           word_in[32*part +: 28] = chroma;
-          word_out[32*part +: 28] = {chroma[27:24] + 4'd1, chroma[23:0]};
+          word_out[32*part +: 28] = {history ? chroma[27:24] + 4'd1 : 4'd0, chroma[23:0]};
         end
         memory.words[tall_word(rd_chroma_base + row_address + 40'(4 * cx))] = word_in;
         mem_out[tall_word(wr_chroma_base + row_address + 40'(4 * cx))] = word_out;
@@ -744,8 +867,8 @@ module tnr_tb;
 
     // Send each quad with its sources on its own pixels
     index = 0;
-    for (int unsigned stripe = 0; stripe < TALL_WIDTH / 64; stripe++) begin
-      for (int unsigned quad_row = 0; quad_row < TALL_HEIGHT / 2; quad_row++) begin
+    for (int unsigned stripe = 0; stripe < width / 64; stripe++) begin
+      for (int unsigned quad_row = 0; quad_row < height / 2; quad_row++) begin
         for (int unsigned column = 0; column < 32; column++) begin
           x0 = 64 * stripe + 2 * column;
           for (int unsigned pixel = 0; pixel < 4; pixel++) begin
@@ -762,7 +885,7 @@ module tnr_tb;
     end
 
     configure_memory();
-    $display("[%0d] case %s: %0d beats, %0d output words", core_edge, TALL_CASE, beats, mem_out.size());
+    $display("[%0d] case %s: %0d beats, %0d output words", core_edge, name, beats, mem_out.size());
   endtask
 
   // Place every pixel of a quad on one luma source, stepping by 16 columns from quad to quad
@@ -999,8 +1122,15 @@ module tnr_tb;
              core_edge, rd_luma_base, rd_chroma_base, wr_luma_base, wr_chroma_base);
   endtask
 
-  // Clear the stream bookkeeping before a frame
+  // Clear the stream bookkeeping before a frame, and restart the sources
   task automatic clear_streams();
+    clear_bookkeeping();
+    source_restart = 1;
+    wait_core(2);
+  endtask
+
+  // Clear the stream bookkeeping alone, keeping a quad that the sources offer
+  task automatic clear_bookkeeping();
     accepted = 0;
     pix_index = 0;
     max_latency = 0;
@@ -1009,8 +1139,6 @@ module tnr_tb;
     pix_received.delete();
     beat_class.delete();
     write_bursts_seen = 0;
-    source_restart = 1;
-    wait_core(2);
   endtask
 
   // Start the frame and its sources
@@ -1061,8 +1189,15 @@ module tnr_tb;
     logic [31:0] waits;
     apb_read(STALL_CYCLES, stall);
     apb_read(WAIT_CYCLES, waits);
+    stall_read = stall;
+    wait_read = waits;
     $display("[%0d] STALL_CYCLES %0d, WAIT_CYCLES %0d, blocked offers %0d in %0d stretches (%0d up to the last beat)",
              core_edge, stall, waits, blocked_cycles, blocked_episodes, blocked_at_last);
+
+    // A frame whose first quad was offered before START waits from an edge inside the START
+    // write, before the blocked offers are counted, so the port monitor bounds its count instead
+    if (sources_carried)
+      return;
 
     // The readies are registered, so the block's count may be off by a cycle at either end of each stretch
     if (waits > blocked_cycles + COUNTER_SLACK + 2 * blocked_episodes)
@@ -1250,6 +1385,10 @@ module tnr_tb;
     random_state = seed * 32'h9E37_79B9 + 7;
     run_frame(32'h0);
     $display("[%0d] pixels per cycle under back-pressure %.3f", core_edge, pixels_per_cycle());
+
+    // Run the wait count phase, whose sources restart after a core reset
+    reset_core_between_phases();
+    test_wait_count();
   endtask
 
   task automatic test_axi_error();
@@ -1316,6 +1455,194 @@ module tnr_tb;
     run_frame(32'h0);
     if (memory.read_bursts != 0)
       fail($sformatf("%0d read bursts with history off", memory.read_bursts));
+
+    // Run the frame end phase, whose sources restart after a core reset
+    reset_core_between_phases();
+    test_frame_end();
+  endtask
+
+  // Open a frame in the port monitor as its START write begins
+  task automatic port_open_frame();
+    port_frame++;
+    port_beats = 0;
+    port_held = 0;
+    port_held_late = 0;
+    port_start_done = 0;
+    port_closed = 0;
+    port_frame_open = 1;
+  endtask
+
+  // Start a port phase after a reset, with the sources restarted and the readies low until START
+  task automatic start_port_phase();
+    // Quiet the sources, sink and memory
+    source_enable = 0;
+    source_carry = 0;
+    source_stop = 0;
+    source_gaps = 0;
+    sink_random = 0;
+    memory.random_delays = 0;
+    memory.response_spread = 0;
+
+    // Seed the patterns, all high
+    memory.random_state = seed * 32'h2545_F491 + 3;
+    pattern_state = seed * 32'h9E37_79B9 + 11;
+    set_pattern(CAM_PATTERN, 100);
+    set_pattern(CRD_PATTERN, 100);
+    set_pattern(PIX_PATTERN, 100);
+
+    // Restart the sources and watch the ports
+    source_restart = 1;
+    wait_core(2);
+    port_frame = 0;
+    port_closed = 1;
+    port_enable = 1;
+    apb_write(IRQ_ENABLE, DONE);
+  endtask
+
+  // Hold a frame's beats and counters to what the port monitor saw
+  // At LANES = 4 the issue stage never holds a beat of a still frame, so STALL_CYCLES must
+  // read 0 and every held-off edge is a wait. At other lane counts the readies also fall
+  // while the pixel queue is full, which neither counter counts, so there WAIT_CYCLES is
+  // only held to at most the held-off edges.
+  task automatic check_port_frame(input bit exact);
+    if (port_beats != beats)
+      fail($sformatf("frame %0d took %0d beats at the ports, expected %0d", port_frame, port_beats, beats));
+    $display("[%0d] frame %0d: %0d beats, %0d held-off edges from START to the last beat, %0d of them after the START write, WAIT_CYCLES %0d, STALL_CYCLES %0d",
+             core_edge, port_frame, port_beats, port_held, port_held_late, wait_read, stall_read);
+    if (lanes != 4) begin
+      if (wait_read > port_held)
+        fail($sformatf("WAIT_CYCLES reads %0d, above the %0d held-off edges from START to frame %0d's last beat",
+                       wait_read, port_held, port_frame));
+      return;
+    end
+    if (stall_read != 0)
+      fail($sformatf("STALL_CYCLES reads %0d in still frame %0d, expected 0", stall_read, port_frame));
+    if (exact && wait_read != port_held)
+      fail($sformatf("WAIT_CYCLES reads %0d, expected exactly the %0d held-off edges from START to frame %0d's last beat",
+                     wait_read, port_held, port_frame));
+    if (!exact && (wait_read < port_held_late || wait_read > port_held))
+      fail($sformatf("WAIT_CYCLES reads %0d, outside the %0d held-off edges after the START write and the %0d from its start to frame %0d's last beat",
+                     wait_read, port_held_late, port_held, port_frame));
+  endtask
+
+  // Run one still frame of a port phase and check its beats and counters at the ports
+  // A frame whose sources start after its START write is checked exactly. In a frame whose
+  // first quad has been offered since the last frame's end, the block sees START at an edge
+  // inside the write that the ports do not show, so its count is held between bounds.
+  task automatic run_port_frame(input int unsigned width, input int unsigned height, input bit history,
+                                input int unsigned read_latency, input bit carry_next);
+    bit carried;
+    logic [31:0] status;
+    int unsigned frame;
+    string start_text;
+    string end_text;
+
+    carried = source_carry;
+    sources_carried = carried;
+    frame = port_frame + 1;
+    case_name = $sformatf("still_%0dx%0d", width, height);
+    build_still_case(case_name, width, height, history, read_latency);
+
+    // Check what the sources offer before START
+    if (carried && (cam_valid !== 1'b1 || crd_valid !== 1'b1 || cam_data !== cam_beats[0] ||
+                    crd_data !== crd_beats[0]))
+      fail($sformatf("the quad offered since frame %0d's end is not frame %0d's first", frame - 1, frame));
+    if (!carried && (cam_valid !== 1'b0 || crd_valid !== 1'b0))
+      fail($sformatf("the sources offer a beat before frame %0d, which starts them after START", frame));
+
+    // Program the frame and clear its bookkeeping
+    program_registers();
+    if (carried) begin
+      clear_bookkeeping();
+    end else begin
+      source_enable = 0;
+      clear_streams();
+    end
+    source_carry = carry_next;
+    source_stop = !carry_next;
+
+    start_text = "sources start after START";
+    if (carried)
+      start_text = "first quad offered since the last frame's end";
+    end_text = "nothing";
+    if (carry_next)
+      end_text = "the next first quad";
+    $display("[%0d] frame %0d: %0d x %0d, history %0d, %s, %s offered after the last beat", core_edge, frame, width,
+             height, history, start_text, end_text);
+
+    // Start the frame and check it at its end
+    port_open_frame();
+    start_frame();
+    port_start_done = 1;
+    apb_read(STATUS, status);
+    if ((status & (BUSY | DONE)) == 0)
+      fail($sformatf("STATUS reads %08h after START, so START did not start frame %0d", status, frame));
+    finish_frame(32'h0, frame);
+    check_memory();
+    check_port_frame(!carried);
+
+    // Clear DONE for the next frame's irq
+    apb_write(STATUS, DONE);
+    wait_core(8);
+    if (irq !== 1'b0)
+      fail("irq stays high after DONE was cleared");
+  endtask
+
+  // Run frames without history, each offering the next frame's first quad from the edge after
+  // its last beat, with the compositor ready half the time and write responses 2 to 12 cycles late
+  task automatic test_frame_end();
+    int unsigned widths [$];
+    int unsigned heights [$];
+    widths = '{128, 128, 128, 128, 64, 192, 256, 128, 64, 256, 192, 128, 128, 128, 128, 64};
+    heights = '{2, 2, 2, 2, 2, 2, 2, 4, 6, 4, 8, 2, 2, 2, 2, 12};
+    start_port_phase();
+    set_pattern(PIX_PATTERN, 50);
+    memory.response_spread = 10;
+    $display("[%0d] frame_end: %0d frames without history, valids high throughout, pix_ready high half the time",
+             core_edge, widths.size());
+    foreach (widths[index])
+      run_port_frame(widths[index], heights[index], 0, 40, 1);
+    $display("[%0d] frame_end: %0d frames passed", core_edge, widths.size());
+  endtask
+
+  // Run still frames with history, alternately checked exactly and carried over
+  // A frame checked exactly offers the next frame's first quad from the edge after its last
+  // beat, so the next frame starts with it and offers nothing after its own last beat.
+  task automatic run_wait_part(input string title, input int unsigned widths [$], input int unsigned heights [$]);
+    $display("[%0d] wait_count: %s, %0d frames", core_edge, title, widths.size());
+    foreach (widths[index])
+      run_port_frame(widths[index], heights[index], 1, 5, !source_carry);
+  endtask
+
+  // Run frames with history whose wait count the port monitor checks, reads answered 5 cycles
+  // after each request
+  task automatic test_wait_count();
+    start_port_phase();
+
+    // Stall the compositor behind sources that always offer
+    set_pattern(PIX_PATTERN, 50);
+    run_wait_part("128 x 8, pix_ready high half the time", '{128, 128, 128, 128, 128, 128, 128, 128},
+                  '{8, 8, 8, 8, 8, 8, 8, 8});
+
+    // Leave gaps in the camera stream before a compositor that is always ready
+    set_pattern(CAM_PATTERN, 60);
+    set_pattern(PIX_PATTERN, 100);
+    run_wait_part("128 to 256 wide, cam_valid high 60% of the time", '{128, 192, 256, 128, 192, 256},
+                  '{8, 8, 8, 8, 8, 8});
+
+    // Stall the compositor across short and tall frames
+    set_pattern(CAM_PATTERN, 100);
+    set_pattern(PIX_PATTERN, 50);
+    run_wait_part("64 and 128 wide, 2 to 12 high, pix_ready high half the time",
+                  '{64, 128, 64, 128, 64, 128, 128, 64}, '{2, 4, 6, 8, 10, 12, 2, 12});
+
+    // Combine gaps in both sources with a stalling compositor and late write responses
+    set_pattern(CAM_PATTERN, 60);
+    set_pattern(CRD_PATTERN, 60);
+    memory.response_spread = 10;
+    run_wait_part("both sources and pix_ready stalling, write responses 2 to 12 cycles late",
+                  '{128, 192, 64, 256, 128, 64}, '{6, 4, 8, 2, 10, 4});
+    $display("[%0d] wait_count: %0d frames passed", core_edge, port_frame);
   endtask
 
   // Hold every count the frame wrote to the frame's COUNT_MAX and report how many reached it
@@ -2099,22 +2426,32 @@ module tnr_tb;
 
   // Choose the run
   initial begin
+    string frames_text;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
+
+    // Take the lane count of a LANES variant, which the bench cannot read from the block
+    void'($value$plusargs("lanes=%d", lanes));
+
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "backpressure": case_name = "conflict";
         "reset_core": case_name = "still";
         "reset_apb": case_name = "still";
         "regs": case_name = "nohist";
-        "window": case_name = "";
+        "window", "frame_end", "wait_count": case_name = "";
         default: case_name = test_name;
       endcase
     end
-    $display("[0] test %s, case %s, core clock %0d ps, seed %0d", test_name, case_name == "" ? "every window case" :
-             case_name, core_high_ps + core_low_ps, seed);
-    if (test_name != "window")
+    frames_text = case_name;
+    if (case_name == "" && test_name == "window")
+      frames_text = "every window case";
+    else if (case_name == "")
+      frames_text = "frames built by the bench";
+    $display("[0] test %s, case %s, core clock %0d ps, seed %0d, %0d lanes", test_name, frames_text,
+             core_high_ps + core_low_ps, seed, lanes);
+    if (case_name != "" && test_name != "window")
       load_case(case_name);
     initial_reset();
 
@@ -2127,6 +2464,8 @@ module tnr_tb;
       "reset_apb": test_reset_apb();
       "axi_error": test_axi_error();
       "nohist": test_nohist();
+      "frame_end": test_frame_end();
+      "wait_count": test_wait_count();
       "table_write": test_table_write();
       "regs": test_regs();
       "window": test_window();

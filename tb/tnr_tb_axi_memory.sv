@@ -59,6 +59,7 @@ module tnr_tb_axi_memory (
   logic [31:0] error_addresses [$];
   int          write_error_burst = -1;
   bit          write_errors_all = 0;
+  int unsigned response_spread = 0;
 
   // Planes moved to other addresses: a byte at moved_to + n holds the case's byte at moved_from + n
   longint unsigned moved_from [$];
@@ -306,6 +307,7 @@ module tnr_tb_axi_memory (
     logic [39:0] address;
     logic [127:0] beat;
     longint index;
+    int unsigned spread;
     if (!rst_n) begin
       aw_queue.delete();
       w_queue.delete();
@@ -362,7 +364,8 @@ module tnr_tb_axi_memory (
         end
         b_queue_response.push_back((int'(write_bursts) == write_error_burst || write_errors_all) ? 2'b10 : 2'b00);
         write_bursts++;
-        b_queue_time.push_back(cycle + 2 + (random_delays ? 64'(next_random() % 32) : 64'd0));
+        spread = response_spread != 0 ? next_random() % (response_spread + 1) : 0;
+        b_queue_time.push_back(cycle + 2 + (random_delays ? 64'(next_random() % 32) : 64'd0) + 64'(spread));
       end
 
       // Answer in order
