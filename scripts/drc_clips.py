@@ -155,6 +155,16 @@ def read_report(report, window, clip_path):
         rule = name.strip().strip("'").strip()
         if not rule:
             rule = category.findtext("description", "").split(" ", 1)[0].strip()
+
+        # Undo a name joined to its description
+        # The deck writes LIG.LISD.S.7's name and description as one string,
+        # the name twice and the description after " : ".
+        if " : " in rule:
+            head = rule.split(" : ", 1)[0].strip()
+            half = len(head) // 2
+            if len(head) % 2 == 0 and head[:half] == head[half:]:
+                head = head[:half]
+            rule = head
         categories[name] = rule
         categories[f"'{name}'"] = rule
     for item in items.iter("item"):
