@@ -6,7 +6,9 @@ working concrete cases through it. Rows R1 to R8 come from the first review,
 rows R9 to R13 from a second one, rows R16 to R19 from the first full
 layout passes, rows C1 to C4 from a review of the revised clock and scan
 plan, row A1 from a review of the clock allocation after release 1.0, and rows E1
-to E5 from the same review of the count ceiling ECO.
+to E5 from the same review of the count ceiling ECO. Release 1.1 is routed
+from its own RTL, so rows E1 and E5 hold for the RTL, while rows E2 to E4
+are of the ECO's scripts, which run at commit c249f24.
 Every fault below was shown with a failing case. All but R19
 are fixed in :doc:`spec`, :doc:`interface` or the flow. Bench runs are named
 by their plusargs.
@@ -338,7 +340,8 @@ by their plusargs.
        held ones; holding the standing nets dont-touch let the router
        reroute 119 of them, and freeing the held nets that a database
        check names halved the marks in two rounds (runs 8 and 9,
-       ``runs/eco1.rst``). Listed in ``signoff/pending``.
+       ``runs/eco1.rst``). The marks were not cleared, and release 1.1
+       was routed from its own RTL instead (``runs/release_110.rst``).
    * - E3
      - The new flops come in as plain flops on no chain, and eight on one
        chain break the balance of the chains of 975 and 976.
@@ -351,7 +354,7 @@ by their plusargs.
      - floorplan and chain check (chains 975 to 976) and scan shift on the
        ECO's layout and netlist; ``make eco-slew`` on a scratch extraction,
        162.3 ps at most on the ninth run's links, failing the seventh run's
-       at 359.5 ps (``runs/eco1.rst``, ``runs/release_110.rst``)
+       at 359.5 ps (``runs/eco1.rst``, ``runs/release_110_eco.rst``)
    * - E4
      - A cone copy removes the old gates, and ``[frozen]`` placement counts
        a removed cell as a change.
@@ -361,7 +364,7 @@ by their plusargs.
        exceptions.
      - sign-off's ``frozen`` on ``signoff/tnr_eco1.toml``: 6 of 6 items,
        0 cells removed, 0 moved, 8 clock tree changes allowed
-       (``runs/eco1.rst``, ``runs/release_110.rst``)
+       (``runs/eco1.rst``, ``runs/release_110_eco.rst``)
    * - E5
      - Capping only the stored count delays a lowered ceiling by a frame.
      - low

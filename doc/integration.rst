@@ -154,15 +154,15 @@ at SS with the 5% late derate, and to 80 ps of skew at the port registers,
 which must lie within 45 ps of their mean arrival at every corner. The
 Liberty views carry the earliest and the latest arrival at each corner.
 
-The figures below come from release 1.0.1's routed layout (variant
-``base``, commit de12b65), measured by ``make check-clock`` with the flow's
-extracted parasitics in its release run (``runs/release_101.rst``). The
-layout is release 1.0's. Insertion is the
+The figures below come from release 1.1's routed layout (variant ``base``,
+commit 86349c6), measured by ``make check-clock`` with the flow's extracted
+parasitics in its release run (``runs/release_110.rst``). Insertion is the
 late arrival with the 5% derate; the mean, the earliest flop and the port
 register span are library delays, the midpoint of early and late, as
-sign-off measures the port window. Sign-off's ``clocks`` check finds the
-port registers within 27.9 ps of the mean at SS (21.1 ps at TT, 17.2 ps at
-FF), inside the 45.45 ps window.
+sign-off measures the port window. At SS the latest flop misses the 350 ps
+insertion limit by 10.4 ps (:doc:`release`). Sign-off's ``clocks`` check
+finds the port registers within 25.1 ps of the mean at SS (18.1 ps at TT,
+14.1 ps at FF), inside the 45.45 ps window.
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +174,20 @@ FF), inside the 45.45 ps window.
      - earliest flop (ps)
      - port registers (ps)
    * - SS
-     - 346.2
-     - 291.9
-     - 258.9
-     - 264.0 to 297.9
+     - 360.4
+     - 286.6
+     - 255.5
+     - 261.5 to 290.4
    * - TT
-     - 274.5
-     - 231.6
-     - 206.2
-     - 210.5 to 236.6
+     - 295.1
+     - 227.3
+     - 201.9
+     - 209.2 to 232.0
    * - FF
-     - 237.1
-     - 200.1
-     - 179.1
-     - 182.9 to 205.3
+     - 261.4
+     - 196.4
+     - 174.2
+     - 182.3 to 202.5
 
 The camera, coordinate and pixel-out port registers meet the warp unit and
 the compositor synchronously. Balance the SoC's clock to those units so that
@@ -241,7 +241,11 @@ reference register of every budget.
      - both
      - 3 ns
 
-In the shift mode the data ports keep their functional budgets. The raw
+In the shift mode the data ports keep their functional budgets, and
+``scan_en`` is timed against its 3 ns budget for setup and hold into every
+scan enable and clock gate test enable, so it may change between shift and
+capture at any tester cycle. Its paths into the ``clk_apb`` chain are bounded
+by the 10 ns shift period. The raw
 resets have no budget. Each is bounded to 909 ps from its pin to its
 synchronizer, whatever the clock latency. The constraints take a
 ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load at every port.
@@ -373,10 +377,9 @@ clock domain if that differs.
 Release 1.1 adds ``COUNT_MAX`` at offset 0x044 (bits 3:0, reset 15), the
 ceiling of the history count (:doc:`interface`). At its reset value the
 block blends as release 1.0.1 does, so a driver that never writes it needs
-no change. Release 1.1's layout is release 1.0.1's with the ECO's cells
-added: the outline, pins, grid and clock tree's cells are unchanged, so
-your floorplan and pin plan stand. Release 1.1 is not signed off
-(:doc:`release`).
+no change. Release 1.1 is placed and routed anew from its own RTL on
+release 1.0.1's outline, pin plan and power grid, so your floorplan and pin
+plan stand.
 
 Scan
 ----
@@ -416,11 +419,6 @@ differ by one flop at most. Chain 15 runs through the ``clk_apb`` flops in a
 serpentine. No chain ends on a flop that samples the other clock domain.
 Every ``scan_out`` is driven by a buffer of its own beside its pin.
 
-In release 1.1 the ECO's eight flops join eight chains of 975, so chains 0
-to 14 hold 975 or 976 flops. Each new flop goes in right after its scan
-neighbour, ahead of the link's scan buffers, and each link over 40 um has a
-``BUFx4f`` at its midpoint (``eco_count_max_scan_link1`` to ``16``).
-
 ``scan_en`` reaches every scan flop's scan enable and every clock gate's test
 enable through a buffer tree that ``flow/scan_enable.tcl`` builds from the
 placed pins, with a leaf buffer for each group of up to 32 pins within 30 um
@@ -458,7 +456,7 @@ Power and drop
 Sign-off judges power and static drop at TT (0.70 V) with the activity of the
 testbench's head-motion workload, on the final netlist with extracted
 parasitics. The figures below are from the release run's sign-off on release
-1.0.1's routed layout (``runs/release_101.rst``), in function mode. The drop
+1.1's routed layout (``runs/release_110.rst``), in function mode. The drop
 is fed from the bumps above, each along the M9 straps under its pad.
 
 .. list-table::
@@ -470,7 +468,7 @@ is fed from the bumps above, each along the M9 straps under its pad.
    * - macros
      - 64.9
    * - clock network
-     - 11.2
+     - 11.3
    * - sequential
      - 5.6
    * - combinational
@@ -486,11 +484,12 @@ is fed from the bumps above, each along the M9 straps under its pad.
      - static drop
      - worst point
    * - VDD
-     - 1.52%, 10.6 mV
-     - SRAM clock buffer ``clk_sram_2``, (46.3, 51.0) um
+     - 1.51%, 10.6 mV
+     - SRAM ``front.u_banks/g_luma[1].u_sram/u_macro``, (34.4, 72.4) um
    * - VSS
-     - 1.49%, 10.4 mV
-     - clock leaf buffer ``clk_leaf_15``, (105.8, 14.0) um
+     - 1.36%, 9.5 mV
+     - clock gate clone ``front.u_banks/g_chroma[0].u_data_gate.gate_clone3``,
+       (105.9, 8.1) um
 
 The limit is 3% on each rail (21 mV at 0.70 V), and the block's check uses
 the whole of it from the M9 straps down, so the SoC's own drop to the bumps
@@ -503,27 +502,19 @@ the specification does.
 Sign-off status
 ---------------
 
-Release 1.1 (``signoff/tnr_eco1.toml``, variant ``base_eco1``) is **not
-signed off**: its ``drc`` and ``routing`` checks find corner-to-corner
-spacing marks at the ECO's wires, which stand in ``signoff/pending``
-(:doc:`release`, ``runs/eco1.rst``, ``runs/release_110.rst``). Take
-release 1.0.1 for tape-out until 1.1 passes.
-
-The block is **signed off** at release 1.0.1. One ``make signoff`` from a
-clean checkout of commit de12b65 exited 0 with SIGNOFF PASS and every
-project check passing (``runs/release_101.rst``, figures in
-``runs/signoff.csv``), and the ``--release`` run on its database passed too.
-``make check-clock`` fails on the specification's insertion and skew limits
-and reports the tree's portions against their allocation; the root-to-gate
-portion is 48 ps over its allocation, while the insertion (346.2 ps against
-350 ps) and the skew (33.8 ps against 80 ps) pass.
+Release 1.1 is **not signed off** (:doc:`release`, ``runs/release_110.rst``).
+Every sign-off check passes on its layout (``signoff run --release``, SIGNOFF PASS), but ``make
+check-clock`` finds the ``clk_core`` insertion at the latest flop at
+360.4 ps against the specification's 350 ps at SS, which stands in
+``signoff/pending``. Take release 1.0.1 for tape-out until 1.1 passes.
+Release 1.0.1 is signed off (``runs/release_101.rst``).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - check
-     - state in the release 1.0.1 run
+     - state in the release 1.1 run
    * - lock, size, placement, structure, grid, macros, parasitics, corners,
        sdc, constrained, exceptions, goals
      - passed
@@ -532,24 +523,26 @@ portion is 48 ps over its allocation, while the insertion (346.2 ps against
        ``make mutant-proof`` proves it equivalent in the functional mode
        (``runs/mutant_proof.rst``)
    * - power, ir
-     - passed: 86.6 mW, 1.52% on VDD and 1.49% on VSS
+     - passed: 86.6 mW, 1.51% on VDD and 1.36% on VSS
    * - drc, lvs, routing
-     - passed. The deck judges 97 of the die's 484 windows a run. On
-       release 1.0's GDS, whose layout release 1.0.1 repeats, the whole run
-       and 28 seed draws judged 427 of them, all clean (``runs/drc_coverage_release.rst``); 57 are open, 37 of them
-       wholly over an SRAM macro, where the draws seldom reach.
-       LVS traces the metal to the cells' pins, since the kit has no LVS
-       deck
+     - passed. The deck judges 97 of the die's 484 windows a run, and the
+       project's stand-in on the other windows is in
+       ``runs/drc_clips_110.rst``. LVS traces the metal to the cells' pins,
+       since the kit has no LVS deck
    * - slack
-     - passed: setup +5.0 ps at SS, hold +2.8 ps at FF, in both modes
+     - passed: setup +8.9 ps at SS in func and +93.9 ps in shift, hold
+       +2.5 ps at FF in both modes, ``scan_en`` timed in shift
    * - electrical
      - passed: no slew, capacitance or fanout violation, every ``scan_in``
        port buffered
    * - clocks
-     - passed: port registers within 27.9 ps of the mean clock arrival,
-       clock slew 47.8 ps at TT
+     - passed: port registers within 25.1 ps of the mean clock arrival,
+       clock slew 46.5 ps at TT
    * - antenna
      - not applicable, the kit has no antenna rules
+   * - ``make check-clock`` (the project's)
+     - failed: insertion 360.4 ps at SS against 350 ps; skew 28.9 ps
+       against 80 ps passes
 
 Hand-off views
 --------------

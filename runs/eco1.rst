@@ -8,7 +8,10 @@ specification gives it. The RTL, model, bench and case changes are
 tree in ``build/eco1/src``. The layout change is made on release 1.0.1's
 routed database (``runs/release_101.rst``) by ``make eco-layout`` at commit
 d8c5341 with the routing of ``flow/eco_route.tcl`` as committed after it.
-The first part of this record is of its first whole run, which did not pass
+Release 1.1 is now placed and routed from its own RTL instead
+(``runs/release_110.rst``); the ECO's make targets and scripts run at commit
+c249f24, and the stage is no longer part of the build. The first part of
+this record is of its first whole run, which did not pass
 sign-off; the second part, from `Later runs`_ on, is of the runs that
 followed it and of the stage as it stands.
 

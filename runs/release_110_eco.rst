@@ -1,5 +1,9 @@
-Release 1.1 run: make signoff from a clean checkout
-===================================================
+Release 1.1 as an ECO: clean runs
+=================================
+
+These runs built release 1.1 as the count ceiling ECO on release 1.0.1's
+layout, before release 1.1 was routed from its own RTL
+(``runs/release_110.rst``). The ECO's scripts run at commit c249f24.
 
 This run rebuilds release 1.0.1 and the count ceiling ECO from a fresh clone
 with an empty ``build/``, runs the project's checks on both, and signs both

@@ -175,6 +175,17 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,266 routed
      - release_101.rst
+   * - release 1.1, clean checkout of 86349c6, ``make signoff``; exit 2:
+       ``make check-clock`` fails (insertion 360.4 ps against 350 ps), and
+       the run's ``drc`` deck was ended from outside
+     - sign-off, extracted
+     - +8.9
+     - 0
+     - +2.5
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,192 routed
+     - release_110.rst
    * - base_eco1, count ceiling ECO on release 1.0.1's layout, held-wire
        routing, first run (commits d8c5341 and 2fd949f)
      - sign-off, extracted
