@@ -1,62 +1,114 @@
 Releases
 ========
 
-The block goes to the SoC top as a hard macro. Release 1.0.1 is signed off.
-Release 1.1 adds the count ceiling register as an ECO on release 1.0.1's
-layout; it is not signed off.
+The block goes to the SoC top as a hard macro. Release 1.1 is the current
+release; release 1.0.1 is the one before it.
 
 Release 1.1
 -----------
 
 Release 1.1 adds ``COUNT_MAX`` (:doc:`interface`, offset 0x044, bits 3:0,
 reset 15), the ceiling of the history count in the four luma lanes and the
-chroma lane (:doc:`spec`). At 15 the blend is release 1.0.1's, so
-software that never writes ``COUNT_MAX`` sees release 1.0.1's behaviour. A
-lowered ceiling takes effect in the first frame started after the write.
+chroma lane (:doc:`spec`). At 15 the blend is release 1.0.1's, so software
+that never writes ``COUNT_MAX`` sees release 1.0.1's blend. A lowered
+ceiling takes effect in the first frame started after the write.
 
-The change is ``eco/count_max.patch`` on the frozen RTL, model and bench, and
-a scripted stage on release 1.0.1's routed database (``make eco-layout``,
-variant ``base_eco1``): 287 cells added, none moved or removed, eight scan
-flops in eight chains of 975, each at its scan neighbour's end of the link,
-with a buffer at the midpoint of each link over 40 um, and the ECO's nets
-routed among the standing wiring, which stays as release 1.0.1 left it. Its
-sign-off configuration is ``signoff/tnr_eco1.toml``. The release run is in ``runs/release_110.rst``,
-from a clean checkout of 3cf92ee (the seventh ECO run's stage); the ECO's
-runs are ``runs/eco1.rst``.
+It also mends the input stage. In release 1.0.1, with ``HIST_EN`` = 0, a
+beat offered in the cycle after a frame's last beat was taken whenever a
+result slot was free, after which the frame never ended, and
+``WAIT_CYCLES`` missed held-off edges at quad-row ends and counted the edge
+after a frame's last beat. In release 1.1 the readies are low from the edge
+after a frame's last beat until the next START, and ``WAIT_CYCLES`` counts
+exactly the held-off edges that the readies' list names
+(:doc:`interface`, streams).
+
+Sign-off now times ``scan_en`` in the shift mode against its 3 ns budget.
+
+Release 1.1 is placed and routed anew from its own RTL with release
+1.0.1's outline, pin plan, power grid and flow. Its database is the one
+that ``make signoff`` built from a clean checkout of commit 86349c6, and
+the run's record is ``runs/release_110.rst``.
 
 Status
 ~~~~~~
 
-Release 1.1 is **not signed off**. In the clean run at 3cf92ee release
-1.0.1's configuration passed and the ECO's failed three checks with 26
-passing (``runs/release_110.rst``, ``runs/eco1.rst``). The ninth ECO run
-fixed the scan link's slew; the corner marks stand in ``signoff/pending``:
+Release 1.1 is **not signed off**. In its run from a clean checkout of
+86349c6, every sign-off check passed on the layout, but the project's
+``make check-clock`` finds the ``clk_core`` insertion at the latest flop
+at 360.4 ps against the specification's 350 ps at SS, and the run's
+``drc`` check was ended from outside, so sign-off ran again on the same
+database with ``--release`` (``runs/release_110.rst``). The insertion
+miss stands in ``signoff/pending`` as ``check-clock``. Take release 1.0.1
+for tape-out until 1.1 passes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 40 20 20 20
 
-   * - check
-     - best figure
-     - cause and state
-   * - ``drc``, ``routing``
-     - 11 M2.S.6 and 23 M3.S.6 marks; 34, 88 and 1 corner-spacing marks
-       on M2, M3 and M4 (seventh ECO run)
-     - the held-wire router checks no corner spacing against the special
-       wiring that holds the standing nets. Held dont-touch, they were
-       rerouted by the router; freeing the ones that a rule check in the
-       database names halved the marks in two rounds and has not yet run
-       to its end. Open in ``signoff/pending``.
-   * - ``electrical``
-     - 359.5 ps of slew at ``regs/count_max[3]``'s scan input against
-       320 ps (seventh run); 162.3 ps at most on the ninth run's links, on a
-       scratch extraction
-     - the new flop was stitched at the far end of a long link. Each new
-       flop now goes in at its neighbour's end, and links over 40 um get a
-       midpoint buffer.
+   * - target (the specification's)
+     - limit
+     - release 1.1
+     - release 1.0.1
+   * - throughput, head-motion workload, RTL and final netlist
+     - at least 1.5 pixels a cycle
+     - 2.387
+     - 2.386
+   * - latency without conflicts, RTL and final netlist
+     - at most 18 cycles
+     - 14
+     - 14
+   * - setup at SS, func and shift
+     - no negative slack
+     - +8.9 ps, +93.9 ps
+     - +5.0 ps, +97.6 ps
+   * - hold at FF, both modes
+     - no negative slack
+     - +2.5 ps
+     - +2.8 ps
+   * - clock insertion at SS, latest flop, 5% late derate
+     - 350 ps
+     - **360.4 ps**
+     - 346.2 ps
+   * - skew at the port registers, SS, TT, FF
+     - 80 ps
+     - 28.9, 22.8, 20.2 ps
+     - 33.8, 26.1, 22.4 ps
+   * - static drop, VDD and VSS
+     - 3%
+     - 1.51%, 1.36%
+     - 1.52%, 1.49%
+   * - SLVT share
+     - 28%
+     - 0.7%
+     - 0.8%
+   * - DRC, LVS, routing
+     - no error
+     - router 0; DRC clean in the 97 windows that sign-off judged; LVS
+       and the routing trace pass
+     - router 0; DRC clean in 427 windows, the deck clean on the other 57
 
-The clean run at 3cf92ee (``runs/release_110.rst``) holds the seventh
-ECO run's stage; the stage as it stands has had no clean run yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - verdict
+   * - ``make signoff``, clean checkout of 86349c6
+     - exit 2 after 1 h 47 min: ``make check-clock`` failed on the
+       insertion, and the ``drc`` check was ended from outside; the other
+       27 sign-off checks and every other project check passed
+   * - ``signoff run signoff/tnr.toml --release`` on the same database
+     - SIGNOFF PASS (29 checks passed, the record's 17 figures within
+       their margins of ``runs/signoff.csv``; frozen, antenna, rebuilt,
+       levels and faults not applicable), in 17 min on 12 threads
+   * - ``make handoff`` on the same database
+     - exit 0, every view read back, in 5 min; the LEF equals release
+       1.0.1's, and the view sums are in ``runs/release_110.rst``
+
+The count ceiling ECO that first carried ``COUNT_MAX`` onto release
+1.0.1's layout never passed sign-off (corner-spacing marks at its wires)
+and is not part of the build; its scripts run at commit c249f24
+(``runs/eco1.rst``, ``runs/release_110_eco.rst``).
 
 Release 1.0.1
 -------------

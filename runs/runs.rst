@@ -177,13 +177,14 @@ for routing. The record of each run is in the file named in the last column.
      - release_101.rst
    * - release 1.1, clean checkout of 86349c6, ``make signoff``; exit 2:
        ``make check-clock`` fails (insertion 360.4 ps against 350 ps), and
-       the run's ``drc`` deck was ended from outside
+       the run's ``drc`` deck was ended from outside; ``--release`` on
+       its database: SIGNOFF PASS
      - sign-off, extracted
      - +8.9
      - 0
      - +2.5
      - 0
-     - 0 router, 0 DRC in 97 of 484 windows
+     - 0 router, 0 DRC in 97 of 484 windows (``--release`` run)
      - 14,192 routed
      - release_110.rst
    * - base_eco1, count ceiling ECO on release 1.0.1's layout, held-wire
