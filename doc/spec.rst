@@ -1017,8 +1017,8 @@ insertion: the latest flop arrives at 346.2 ps with the derate, which leaves
 80 ps. Release 1.1's tree, built the same way on a new placement, reads
 98.5, 200.6, 42.9 and 30.0 ps for the four portions, and its latest flop
 arrives at 360.4 ps, 10.4 ps over the limit (``runs/release_110.rst``).
-Above the leaves the levels are grouped by count and load alone, so a
-level buffer can lie far from its driver and its children.
+Its slowest branch runs to the chroma banks' data registers through a
+level-2 buffer 73 um from its driver.
 
 Every clock gate whose flops spread beyond one cluster is cloned after
 global placement (``flow/clock_gates.tcl``). Each clone drives one cluster,

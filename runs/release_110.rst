@@ -176,9 +176,40 @@ are grouped by count (8) and load (45 fF) with a span bound of 1,000 um
 (``flow/pre_cts.tcl``), so nothing keeps a level's children near it. The
 tree portion at this flop is 200.5 ps against a mean of 156.5 ps. In
 release 1.0.1 the same tree read 346.2 ps; the new placement moved the
-buffers. Bounding the span of the upper levels is the likely fix and needs
-a new layout run, which this run did not make. The miss stands in
-``signoff/pending`` as ``check-clock``.
+buffers. The miss stands in ``signoff/pending`` as ``check-clock``.
+
+Two trials took the same RTL and flow to the clock tree with a span bound
+on the upper levels of ``flow/pre_cts.tcl`` (uncommitted variants), judged
+by ``make check-clock``'s script on ``4_cts.odb`` with estimated
+parasitics at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - tree
+     - latest flop (ps)
+     - mean (ps)
+     - tree portion at it (ps)
+   * - as released, no span bound above the leaves
+     - 377.5
+     - 346.7
+     - 197.3
+   * - 50 um bound at level 2
+     - 377.5
+     - 346.7
+     - 197.3
+   * - 60 um bound at levels 2 and 3
+     - 379.3
+     - 344.4
+     - 199.4
+
+The level-2 groups already met 50 um, so the first trial built the same
+tree. The second added two level-3 buffers and left the chroma banks' data
+registers as late as before, so the span of the levels is not the whole
+cause. Where the level buffers are moved off the macros beside the chroma
+pair (``clear_of_macros``) is the next place to look; it was not traced in
+this run.
 
 Figures beside release 1.0.1
 ----------------------------
@@ -328,7 +359,6 @@ it, and the ``--release`` run's report.
 What was not run
 ----------------
 
-* No layout run with a span bound on the clock tree's upper levels, so the
-  insertion miss stands.
+* No layout run with a repaired clock tree, so the insertion miss stands.
 * The DRC stand-in's second pass (``runs/drc_clips_110.rst``).
 * Seed draws of sign-off's ``drc`` on this GDS.
