@@ -423,9 +423,9 @@ write to a read-only register or field is ignored without an error.
      - 1
      - DONE
      - W1C
-     - Set when a frame is done, in the cycle that BUSY falls, three
-       ``clk_core`` cycles after the later of the frame's last pixel-out
-       handshake and its last write response.
+     - Set when a frame is done, in the cycle that BUSY falls, two
+       ``clk_core`` cycles after the frame's last pixel-out handshake or
+       three after its last write response, whichever is later.
    * - STATUS
      - 2
      - RD_ERR

@@ -400,7 +400,7 @@ cover and what they leave out are described in :doc:`window_proof`.
 Read latency tolerance
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``LANES`` = 4 or 6 the fill tolerates 300 ns (330 cycles) of AXI read
+With ``LANES`` = 4 to 6 the fill tolerates 300 ns (330 cycles) of AXI read
 latency at 1.5 pixels a cycle. With ``LANES`` = 3 the block stays just under
 1.5 pixels a cycle at that latency. At 1.5 pixels a cycle a window row of 128 pixels takes 85 cycles. The slot of a
 row is freed 11 window rows before the first quad row that needs it, and its
@@ -490,7 +490,7 @@ x0 is the first luma column of the half row, a multiple of 32. The two halves
 of the slot ring make the gather buffer double-buffered. Because a half's
 slots stay held until its last write beat loads, this credit loop, and not
 the fill, stops the input for at most 14 cycles in every 32 beats when the
-fill is not the limit, with ``LANES`` = 4 or 6 (the ``nohist`` case shows it).
+fill is not the limit, with ``LANES`` = 4 to 6 (the ``nohist`` case shows it).
 With ``LANES`` = 3 the issue rate binds first. A separate gather copy would
 remove it for about 2,900 flip-flops. The write address may lead or trail the write data.
 A frame is done when every quad has left and every write response has
@@ -593,8 +593,14 @@ These things lower the rate from the fill bound:
   start therefore costs no extra fill time while the read channel keeps
   delivering. For H/2 mod 32 from 1 to 21, some of rows 0 to 10 need slots
   that hold the current stripe's last 11 rows, which only its last quad row
-  frees, so the fill stops until then and the next stripe waits about one
-  more read latency. The product height is not affected. A read-channel gap near the end of
+  frees. The fill stops at the first such row, and that row and every later
+  one up to row 10 load only after the last quad row, 11 rows when H/2 mod 32
+  is 1 to 11 and 22 - (H/2 mod 32) rows from 12 to 21. The next stripe then
+  waits about one read latency plus 48 cycles for each of those rows (at
+  W = 256 on a still scene with 200 cycles of read latency, 72 cycles from a
+  stripe's last beat to the next stripe's first at H = 64 and 128, 742 at
+  H = 66 and 80, 512 at H = 96 and 360 at H = 104). The product height is not
+  affected. A read-channel gap near the end of
   a stripe shows as waiting at the next stripe's first quad row, counted in
   ``WAIT_CYCLES``.
 * Back-pressure on ``pix_ready`` or the AXI write port, through the credits,
