@@ -239,11 +239,16 @@ proc drive_groups {groups master_name level margin} {
 set ::clock_macros $macros
 
 # Build the tree below the root from the leaves up, each buffer loaded to
-# about 45 fF, so that slews stay near 40 ps at SS. Leaf buffers sit with
-# their sinks; the levels above keep 6 um from the macros, because one in
-# the chroma pair's 10 um channel overflowed global routing there. The builder's binary
+# about 45 fF, so that slews stay near 40 ps at SS. The builder's binary
 # tree took six buffered levels, 212 ps, to reach about 3,600 gates and
 # ungated flops, against 130 ps in the budget.
+#
+# Leaf and level-2 buffers sit with their sinks, 1 um off the macros, so
+# that a branch in the chroma pair's 10 um channel is driven from inside
+# it. Pushed out of the channel, a level-2 buffer fed its leaves out and
+# back across a macro and made the latest flop 10 ps late. Levels 3 and up
+# keep 6 um, because a level-4 buffer in the channel overflowed global
+# routing there.
 set points {}
 set ungated {}
 foreach iterm $sinks {
@@ -273,7 +278,7 @@ while {1} {
   if {[llength $groups] == 1} {
     break
   }
-  set inputs [drive_groups $groups BUFx16f_ASAP7_75t_SL level$level 6.0]
+  set inputs [drive_groups $groups BUFx16f_ASAP7_75t_SL level$level [expr {$level == 2 ? 1.0 : 6.0}]]
   puts "pre_cts: [llength $groups] level $level buffers"
   incr level
 }
