@@ -29,6 +29,15 @@ STOCK_RULES = {
 # nwell, gate, active, nselect and pselect.
 LONG_RULES = {"ACTIVE.LUP.1": (30.0, [(1, 0), (7, 0), (11, 0), (12, 0), (13, 0)])}
 
+# Judge the long rules first from a rim of 14 um, over half the platform's
+# 25 um tap pitch. A cut removes taps and adds none, so a window that passes
+# there passes at any wider rim. A clip of the full reach takes 10 to 18 min.
+NEAR_RIM = 14.0
+
+# Let a marker reach this far (um) past its instance. The deck's edge pairs
+# on a via that the clip cuts reach a few nm past the cut cell's box.
+PLACE_TOLERANCE = 0.05
+
 # Place a fault for the check's own test: an M3 bar 10 nm wide, against
 # the rule's 18 nm
 FAULT_LAYER = (30, 0)
@@ -191,11 +200,12 @@ def read_report(report, window, clip_path):
             unparsed += 1
             continue
         cell_box = target.bbox()
+        tolerance = round(PLACE_TOLERANCE / dbu)
         for trans in placements(layout, target.cell_index(), top.cell_index(), memo):
             placed = trans * box.to_itype(dbu)
             # Stop on a marker that lands outside its own instance
-            if not (trans * cell_box).enlarged(1, 1).contains(placed.p1) or \
-                    not (trans * cell_box).enlarged(1, 1).contains(placed.p2):
+            reach = (trans * cell_box).enlarged(tolerance, tolerance)
+            if not reach.contains(placed.p1) or not reach.contains(placed.p2):
                 unparsed += 1
                 continue
             where = inside if placed.overlaps(window_dbu) else rim
@@ -231,16 +241,18 @@ def main():
     # Judge every window with the short rim
     results = judge(args, left, pitch, args.rim, args.out)
 
-    # Judge again with a wide rim where a long rule fired, and take those
-    # rules from that run
-    again = [w for w, r in results.items() if any(rule in LONG_RULES for rule in r["counted"])]
-    if again:
-        wide = max(reach for reach, _ in LONG_RULES.values()) + 1.0
-        layers = {layer for _, read in LONG_RULES.values() for layer in read}
-        folder = os.path.join(args.out, "wide")
+    # Judge again with a wider rim where a long rule fired, first the near
+    # rim and then the rules' full reach, and take those rules from that run
+    wide = max(reach for reach, _ in LONG_RULES.values()) + 1.0
+    layers = {layer for _, read in LONG_RULES.values() for layer in read}
+    for rim_um in (NEAR_RIM, wide):
+        again = [w for w, r in results.items() if any(rule in LONG_RULES for rule in r["counted"])]
+        if not again:
+            break
+        folder = os.path.join(args.out, f"rim_{rim_um:g}")
         os.makedirs(folder)
-        print(f"drc_clips: {len(again)} windows again with a rim of {wide:.0f} um for {', '.join(sorted(LONG_RULES))}")
-        second = judge(args, again, pitch, wide, folder, layers)
+        print(f"drc_clips: {len(again)} windows again with a rim of {rim_um:g} um for {', '.join(sorted(LONG_RULES))}")
+        second = judge(args, again, pitch, rim_um, folder, layers)
         for window in again:
             first = results[window]
             for rule in LONG_RULES:
