@@ -1004,7 +1004,9 @@ run, ``runs/release_run.rst``):
      - 178.0
      - a tree built by script from the leaves up, each buffer loaded to
        about 45 fF: BUFx12f leaf buffers over at most 24 sinks within
-       24 um, then BUFx16f levels of four to eight
+       24 um, then BUFx16f levels of four to eight; leaf and level-2
+       buffers at least 1 um from the macros, so that they may sit in the
+       chroma pair's channel, and the levels above at least 6 um
    * - clock gate
      - 45
      - 44.8
