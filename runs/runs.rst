@@ -187,6 +187,28 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows (``--release`` run)
      - 14,192 routed
      - release_110.rst
+   * - tree trials A, B and C on release 1.1's placement: level-2 (and
+       level-3) buffers 1 um from the macros; chroma branch 359.0 to
+       360.5 ps against 377.5 ps, estimated
+     - clock tree (A and B to global routing)
+     - not read
+     - not read
+     - not read
+     - 0 (A, B)
+     - not run
+     - not read
+     - release_110_second.rst
+   * - release 1.1, second run, clean checkout of f8edbf7, ``make
+       signoff``; exit 2: insertion 338.8 ps passes, hold misses by
+       5.4 ps at FF from ``scan_in[7]``
+     - sign-off, extracted
+     - +11.2
+     - 0
+     - -5.4
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,208 routed
+     - release_110_second.rst
    * - base_eco1, count ceiling ECO on release 1.0.1's layout, held-wire
        routing, first run (commits d8c5341 and 2fd949f)
      - sign-off, extracted
