@@ -155,14 +155,13 @@ which must lie within 45 ps of their mean arrival at every corner. The
 Liberty views carry the earliest and the latest arrival at each corner.
 
 The figures below come from release 1.1's routed layout (variant ``base``,
-commit 86349c6), measured by ``make check-clock`` with the flow's extracted
-parasitics in its release run (``runs/release_110.rst``). Insertion is the
-late arrival with the 5% derate; the mean, the earliest flop and the port
-register span are library delays, the midpoint of early and late, as
-sign-off measures the port window. At SS the latest flop misses the 350 ps
-insertion limit by 10.4 ps (:doc:`release`). Sign-off's ``clocks`` check
-finds the port registers within 25.1 ps of the mean at SS (18.1 ps at TT,
-14.1 ps at FF), inside the 45.45 ps window.
+commit a11e379), measured by ``make check-clock`` with the flow's extracted
+parasitics in its release run (``runs/release_110_third.rst``). Insertion is
+the late arrival with the 5% derate; the mean, the earliest flop and the
+port register span are library delays, the midpoint of early and late, as
+sign-off measures the port window. Sign-off's ``clocks`` check finds the
+port registers within 31.0 ps of the mean at SS (23.9 ps at TT, 19.6 ps at
+FF), inside the 45.45 ps window.
 
 .. list-table::
    :header-rows: 1
@@ -174,20 +173,20 @@ finds the port registers within 25.1 ps of the mean at SS (18.1 ps at TT,
      - earliest flop (ps)
      - port registers (ps)
    * - SS
-     - 360.4
-     - 286.6
-     - 255.5
-     - 261.5 to 290.4
+     - 336.2
+     - 289.1
+     - 258.1
+     - 258.1 to 292.6
    * - TT
-     - 295.1
-     - 227.3
-     - 201.9
-     - 209.2 to 232.0
+     - 268.0
+     - 229.4
+     - 205.1
+     - 205.5 to 233.6
    * - FF
-     - 261.4
-     - 196.4
-     - 174.2
-     - 182.3 to 202.5
+     - 233.2
+     - 198.3
+     - 177.2
+     - 178.6 to 203.7
 
 The camera, coordinate and pixel-out port registers meet the warp unit and
 the compositor synchronously. Balance the SoC's clock to those units so that
@@ -456,7 +455,7 @@ Power and drop
 Sign-off judges power and static drop at TT (0.70 V) with the activity of the
 testbench's head-motion workload, on the final netlist with extracted
 parasitics. The figures below are from the release run's sign-off on release
-1.1's routed layout (``runs/release_110.rst``), in function mode. The drop
+1.1's routed layout (``runs/release_110_third.rst``), in function mode. The drop
 is fed from the bumps above, each along the M9 straps under its pad.
 
 .. list-table::
@@ -487,7 +486,7 @@ is fed from the bumps above, each along the M9 straps under its pad.
      - 1.51%, 10.6 mV
      - SRAM ``front.u_banks/g_luma[1].u_sram/u_macro``, (34.4, 72.4) um
    * - VSS
-     - 1.36%, 9.5 mV
+     - 1.35%, 9.4 mV
      - clock gate clone ``front.u_banks/g_chroma[0].u_data_gate.gate_clone3``,
        (105.9, 8.1) um
 
@@ -502,12 +501,10 @@ the specification does.
 Sign-off status
 ---------------
 
-Release 1.1 is **not signed off** (:doc:`release`, ``runs/release_110.rst``).
-Every sign-off check passes on its layout (``signoff run --release``, SIGNOFF PASS), but ``make
-check-clock`` finds the ``clk_core`` insertion at the latest flop at
-360.4 ps against the specification's 350 ps at SS, which stands in
-``signoff/pending``. Take release 1.0.1 for tape-out until 1.1 passes.
-Release 1.0.1 is signed off (``runs/release_101.rst``).
+Release 1.1 is **signed off** (:doc:`release`, ``runs/release_110_third.rst``).
+``make signoff`` from a clean checkout of a11e379 gave SIGNOFF PASS with
+every project check passing, and ``signoff run --release`` on the same
+database gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -523,26 +520,26 @@ Release 1.0.1 is signed off (``runs/release_101.rst``).
        ``make mutant-proof`` proves it equivalent in the functional mode
        (``runs/mutant_proof.rst``)
    * - power, ir
-     - passed: 86.6 mW, 1.51% on VDD and 1.36% on VSS
+     - passed: 86.6 mW, 1.51% on VDD and 1.35% on VSS
    * - drc, lvs, routing
      - passed. The deck judges 97 of the die's 484 windows a run, and the
-       project's stand-in on the other windows is in
-       ``runs/drc_clips_110.rst``. LVS traces the metal to the cells' pins,
-       since the kit has no LVS deck
+       project's stand-in has not yet judged the other windows of this GDS.
+       LVS traces the metal to the cells' pins, since the kit has no LVS
+       deck
    * - slack
-     - passed: setup +8.9 ps at SS in func and +93.9 ps in shift, hold
-       +2.5 ps at FF in both modes, ``scan_en`` timed in shift
+     - passed: setup +19.0 ps at SS in func and +100.3 ps in shift, hold
+       +3.3 ps at FF in both modes, ``scan_en`` timed in shift
    * - electrical
      - passed: no slew, capacitance or fanout violation, every ``scan_in``
        port buffered
    * - clocks
-     - passed: port registers within 25.1 ps of the mean clock arrival,
-       clock slew 46.5 ps at TT
+     - passed: port registers within 31.0 ps of the mean clock arrival,
+       clock slew 47.8 ps at TT
    * - antenna
      - not applicable, the kit has no antenna rules
    * - ``make check-clock`` (the project's)
-     - failed: insertion 360.4 ps at SS against 350 ps; skew 28.9 ps
-       against 80 ps passes
+     - passed: insertion 336.2 ps at SS against 350 ps, skew 34.5 ps
+       against 80 ps
 
 Hand-off views
 --------------

@@ -25,21 +25,21 @@ exactly the held-off edges that the readies' list names
 Sign-off now times ``scan_en`` in the shift mode against its 3 ns budget.
 
 Release 1.1 is placed and routed anew from its own RTL with release
-1.0.1's outline, pin plan, power grid and flow. Its database is the one
-that ``make signoff`` built from a clean checkout of commit 86349c6, and
-the run's record is ``runs/release_110.rst``.
+1.0.1's outline, pin plan and power grid. Its flow differs from release
+1.0.1's in two places: the clock tree's level-2 buffers may sit in the
+chroma pair's channel, and the flow repairs the core scan inputs to 20 ps
+more hold than sign-off asks. Its database is the one that ``make signoff``
+built from a clean checkout of commit a11e379, and the run's record is
+``runs/release_110_third.rst``.
 
 Status
 ~~~~~~
 
-Release 1.1 is **not signed off**. In its run from a clean checkout of
-86349c6, every sign-off check passed on the layout, but the project's
-``make check-clock`` finds the ``clk_core`` insertion at the latest flop
-at 360.4 ps against the specification's 350 ps at SS, and the run's
-``drc`` check was ended from outside, so sign-off ran again on the same
-database with ``--release`` (``runs/release_110.rst``). The insertion
-miss stands in ``signoff/pending`` as ``check-clock``. Take release 1.0.1
-for tape-out until 1.1 passes.
+Release 1.1 is **signed off**. One ``make signoff`` from a clean checkout
+of a11e379 exited 0 with SIGNOFF PASS and every project check passing, and
+``signoff run signoff/tnr.toml --release`` on its database gave SIGNOFF
+PASS (``runs/release_110_third.rst``). Take release 1.1 for tape-out. The
+open items stay listed in ``signoff/pending`` with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -59,23 +59,23 @@ for tape-out until 1.1 passes.
      - 14
    * - setup at SS, func and shift
      - no negative slack
-     - +8.9 ps, +93.9 ps
+     - +19.0 ps, +100.3 ps
      - +5.0 ps, +97.6 ps
    * - hold at FF, both modes
      - no negative slack
-     - +2.5 ps
+     - +3.3 ps
      - +2.8 ps
    * - clock insertion at SS, latest flop, 5% late derate
      - 350 ps
-     - **360.4 ps**
+     - 336.2 ps
      - 346.2 ps
    * - skew at the port registers, SS, TT, FF
      - 80 ps
-     - 28.9, 22.8, 20.2 ps
+     - 34.5, 28.1, 25.1 ps
      - 33.8, 26.1, 22.4 ps
    * - static drop, VDD and VSS
      - 3%
-     - 1.51%, 1.36%
+     - 1.51%, 1.35%
      - 1.52%, 1.49%
    * - SLVT share
      - 28%
@@ -93,17 +93,17 @@ for tape-out until 1.1 passes.
 
    * - run
      - verdict
-   * - ``make signoff``, clean checkout of 86349c6
-     - exit 2 after 1 h 47 min: ``make check-clock`` failed on the
-       insertion, and the ``drc`` check was ended from outside; the other
-       27 sign-off checks and every other project check passed
+   * - ``make signoff``, clean checkout of a11e379
+     - exit 0 after 1 h 55 min: SIGNOFF PASS (28 checks passed; frozen,
+       antenna, rebuilt, levels, faults and record not applicable) and
+       every project check passing
    * - ``signoff run signoff/tnr.toml --release`` on the same database
      - SIGNOFF PASS (29 checks passed, the record's 17 figures within
        their margins of ``runs/signoff.csv``; frozen, antenna, rebuilt,
-       levels and faults not applicable), in 17 min on 12 threads
+       levels and faults not applicable), in 28 min on 8 threads
    * - ``make handoff`` on the same database
-     - exit 0, every view read back, in 5 min; the LEF equals release
-       1.0.1's, and the view sums are in ``runs/release_110.rst``
+     - exit 0, every view read back, in 6 min; the LEF equals release
+       1.0.1's, and the view sums are in ``runs/release_110_third.rst``
 
 The count ceiling ECO that first carried ``COUNT_MAX`` onto release
 1.0.1's layout never passed sign-off (corner-spacing marks at its wires)

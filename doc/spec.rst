@@ -982,7 +982,7 @@ cell included. The tree is built to an allocation of its portions. The
 allocation guides the build and is no limit: the limits are the insertion at
 the latest flop and the skew at the port registers. The released tree's
 portions are the largest of each at SS on the extracted layout (release
-run, ``runs/release_run.rst``):
+1.1's run, ``runs/release_110_third.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -994,14 +994,14 @@ run, ``runs/release_run.rst``):
      - structure
    * - port driver and trunk
      - 115
-     - 100.8
+     - 100.1
      - four BUFx16f buffers about 107 um apart, placed by
        ``flow/pre_cts.tcl`` along the south edge under the west bank column,
        north in the channel beside the chroma pair, and east to the
        centroid of the sinks; wires 0.16 um wide on M6 and M7
    * - root to the gates and ungated clusters
      - 130
-     - 178.0
+     - 178.7
      - a tree built by script from the leaves up, each buffer loaded to
        about 45 fF: BUFx12f leaf buffers over at most 24 sinks within
        24 um, then BUFx16f levels of four to eight; leaf and level-2
@@ -1009,24 +1009,21 @@ run, ``runs/release_run.rst``):
        chroma pair's channel, and the levels above at least 6 um
    * - clock gate
      - 45
-     - 44.8
+     - 42.8
      - ICG sized by the flops it drives: ICGx3 up to 6, ICGx4 up to 12,
        ICGx5 up to 20, ICGx8DC above
    * - gate to its flops
      - 35
-     - 31.8
+     - 30.0
      - no buffer; each gate or clone drives at most 32 flops within 20 um
 
-The root-to-gate portion took 48 ps over its allocation after three tree
+The root-to-gate portion runs 49 ps over its allocation after three tree
 structures (``runs/clock_tree_trials.rst``). The largest value of each
 portion comes from a different flop, so the portions do not add up to the
-insertion: the latest flop arrives at 346.2 ps with the derate, which leaves
-3.8 ps to the 350 ps limit, and the port registers' skew is 33.8 ps against
-80 ps. Release 1.1's tree, built the same way on a new placement, reads
-98.5, 200.6, 42.9 and 30.0 ps for the four portions, and its latest flop
-arrives at 360.4 ps, 10.4 ps over the limit (``runs/release_110.rst``).
-Its slowest branch runs to the chroma banks' data registers through a
-level-2 buffer 73 um from its driver.
+insertion: the latest flop arrives at 336.2 ps with the derate, which leaves
+13.8 ps to the 350 ps limit, and the port registers' skew is 34.5 ps
+against 80 ps. The chroma banks' registers in the pair's channel are driven
+by level-2 buffers inside the channel.
 
 Every clock gate whose flops spread beyond one cluster is cloned after
 global placement (``flow/clock_gates.tcl``). Each clone drives one cluster,
@@ -1056,7 +1053,9 @@ by clock leaf. A link between leaves then launches from the later clock into
 the earlier one wherever it can, which needs no hold repair. Every
 ``clk_core`` chain starts and ends on an ungated register near the scan
 pins, because ``scan_in`` and ``scan_out`` are budgeted ports whose registers
-must lie within 45 ps of the port registers' mean arrival. The chains are
+must lie within 45 ps of the port registers' mean arrival. A chain head
+late in that window leaves its scan input little hold, so the flow repairs
+the core scan inputs to 20 ps more hold than sign-off asks. The chains are
 stitched after global placement and again by leaf after the tree.
 
 The targets are 350 ps insertion delay at the latest flop and 80 ps skew at

@@ -209,6 +209,17 @@ for routing. The record of each run is in the file named in the last column.
      - 0 router, 0 DRC in 97 of 484 windows
      - 14,208 routed
      - release_110_second.rst
+   * - release 1.1, third run, clean checkout of a11e379, ``make
+       signoff``; exit 0, SIGNOFF PASS, every project check passing
+       (insertion 336.2 ps)
+     - sign-off, extracted
+     - +19.0
+     - 0
+     - +3.3
+     - 0
+     - 0 router, 0 DRC in 97 of 484 windows
+     - 14,208 routed
+     - release_110_third.rst
    * - base_eco1, count ceiling ECO on release 1.0.1's layout, held-wire
        routing, first run (commits d8c5341 and 2fd949f)
      - sign-off, extracted

@@ -1,19 +1,19 @@
 name,figure,value
 tnr,bench_latency_cycles,14
 tnr,bench_pixels_per_cycle,2.387
-tnr,cell_area_um2,14192
+tnr,cell_area_um2,14208.5
 tnr,core_area_um2,45820
 tnr,die_area_um2,46749.4
 tnr,excepted_endpoints,6398
 tnr,exceptions,13
-tnr,hold_slack_ns,0.0025
+tnr,hold_slack_ns,0.003329
 tnr,max_delays_ns,10.909
 tnr,period_ns,0.909
-tnr,power_mw,86.6468
-tnr,setup_slack_ns,0.008868
+tnr,power_mw,86.6393
+tnr,setup_slack_ns,0.018959
 tnr,synth_cells,95811
 tnr,timed_endpoints,82861
-tnr,wire_length_um,833949
+tnr,wire_length_um,833986
 tnr_eco1,bench_latency_cycles,14
 tnr_eco1,bench_pixels_per_cycle,2.386
 tnr_eco1,cell_area_um2,14297.5

@@ -55,6 +55,7 @@ def parse_args():
     parser.add_argument("--out", required=True, help="folder for clips, logs and reports, emptied first")
     parser.add_argument("--rim", type=float, default=1.0, help="um of layout kept round each window")
     parser.add_argument("-j", type=int, default=4, help="deck runs side by side")
+    parser.add_argument("--long-j", type=int, help="deck runs side by side for the long rules (default -j)")
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for one clip")
     parser.add_argument("--fault", action="store_true", help="place a width fault in the first window")
     parser.add_argument("--write", help="write the result table here")
@@ -252,7 +253,7 @@ def main():
         folder = os.path.join(args.out, f"rim_{rim_um:g}")
         os.makedirs(folder)
         print(f"drc_clips: {len(again)} windows again with a rim of {rim_um:g} um for {', '.join(sorted(LONG_RULES))}")
-        second = judge(args, again, pitch, rim_um, folder, layers)
+        second = judge(args, again, pitch, rim_um, folder, layers, args.long_j or args.j)
         for window in again:
             first = results[window]
             for rule in LONG_RULES:
@@ -297,11 +298,11 @@ def verdict(result):
 
 
 # Clip the windows with a rim, run the deck on each and count its markers
-def judge(args, windows, pitch, rim_um, folder, layers=None):
+def judge(args, windows, pitch, rim_um, folder, layers=None, jobs=None):
     clips = write_clips(args, windows, pitch, rim_um, folder, layers)
     print(f"drc_clips: {len(clips)} clips with a rim of {rim_um:g} um written to {folder}", flush=True)
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.j) as pool:
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs or args.j) as pool:
         runs = {pool.submit(run_deck, args, clip[3]): clip for clip in clips}
         for done in concurrent.futures.as_completed(runs):
             column, row, window, path = runs[done]
