@@ -341,7 +341,7 @@ by their plusargs.
        reroute 119 of them, and freeing the held nets that a database
        check names halved the marks in two rounds (runs 8 and 9,
        ``runs/eco1.rst``). The marks were not cleared, and release 1.1
-       was routed from its own RTL instead (``runs/release_110.rst``).
+       was routed from its own RTL instead (``runs/release_110_third.rst``).
    * - E3
      - The new flops come in as plain flops on no chain, and eight on one
        chain break the balance of the chains of 975 and 976.
