@@ -523,7 +523,8 @@ database gave SIGNOFF PASS.
      - passed: 86.6 mW, 1.51% on VDD and 1.35% on VSS
    * - drc, lvs, routing
      - passed. The deck judges 97 of the die's 484 windows a run, and the
-       project's stand-in has not yet judged the other windows of this GDS.
+       project's stand-in found the other 387 windows clean
+       (``runs/drc_clips_110_third.rst``).
        LVS traces the metal to the cells' pins, since the kit has no LVS
        deck
    * - slack

@@ -83,8 +83,8 @@ open items stay listed in ``signoff/pending`` with their figures.
      - 0.8%
    * - DRC, LVS, routing
      - no error
-     - router 0; DRC clean in the 97 windows that sign-off judged; LVS
-       and the routing trace pass
+     - router 0; DRC clean in the 97 windows that sign-off judged, the
+       deck clean on the other 387; LVS and the routing trace pass
      - router 0; DRC clean in 427 windows, the deck clean on the other 57
 
 .. list-table::

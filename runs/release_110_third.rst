@@ -22,7 +22,7 @@ Verdict and wall time
 1 h 54 min 44 s. Nothing else stopped its processes. The project's DRC
 clip stand-in read the GDS beside it on 6 threads from 07:01; it was
 stopped by its own folder's name at 07:32, after sign-off had ended, and
-started again with more threads::
+started again with more threads (``runs/drc_clips_110_third.rst``)::
 
    SIGNOFF PASS tnr: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -257,4 +257,5 @@ What was not run
 ----------------
 
 * Seed draws of sign-off's ``drc`` on this GDS; the other 387 windows are
-  judged by the project's stand-in only.
+  judged by the project's stand-in only, all clean
+  (``runs/drc_clips_110_third.rst``).
