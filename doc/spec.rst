@@ -435,8 +435,9 @@ SRAM models fail a run on such a read.
 
 The chroma path keeps the last two words it read for each of the two chroma
 rows it uses, and reads a chroma bank only when a footprint needs a word it
-does not hold. Under smooth motion that is one quad in four. The cache is
-emptied when a window slot is refilled and when a stripe or frame starts.
+does not hold. Under smooth motion that is one quad in four. A word leaves
+the cache when its window slot is refilled, and the cache is emptied when a
+stripe or frame starts.
 
 ``LANES`` (3 to 6, default 4) sets the number of luma lanes. The tap unit
 issues ``LANES`` luma pixels a cycle from a small pixel queue that is fed one

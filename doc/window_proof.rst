@@ -269,7 +269,8 @@ What the models leave out
   Each model row has one mark, which follows the same rule as each of the
   three.
 - Error responses in the pipeline model. The messages model covers them.
-- The chroma word cache and its invalidation on refill.
+- The chroma word cache and its invalidation on refill. The bench's
+  ``window_cache_refill`` case tests the invalidation at the ports.
 - The result slots and the pixel-out port. The offer input stands for a beat
   with a free result slot.
 - The AR handshake. A request reaches the memory at once, and its delay is

@@ -152,6 +152,14 @@ WINDOW_CASES = [
          note="Window row k fails in its upper luma row when k mod 3 is 0, in its lower luma row when it is 1 "
               "and in its chroma row when it is 2. Each slot holds two window rows 32 apart, whose failing "
               "parts differ, so the refill must clear the first row's mark."),
+    Case("window_cache_refill",
+         "Zero fractions, and every quad reads an even chroma row near its own except the last quad of "
+         "quad row 1, which reads chroma row 1, and the last quad of quad row 23, which reads the same word "
+         "column of chroma row 33 in the same slot. No quad between them reads the odd chroma bank, so "
+         "only the refill of slot 1 can drop row 1's word from the chroma word cache.",
+         64, 72, 128, 0x520C, "cache_refill", read_latency=20, history="window", offer_period=1,
+         note="Both probes read pair 31, word column 11 of the odd chroma bank. A cache that kept row 1's "
+              "word would give the quad of quad row 23 the history of row 1."),
 ]
 
 CASES += WINDOW_CASES
@@ -400,6 +408,15 @@ def window_motion(case):
         source_x[pinned] = 16 * pin_x
         source_y[pinned] = 16 * pin_y
         return source_x, source_y
+
+    if case.motion == "cache_refill":
+        # Read even chroma rows but for two probes of one word 32 rows apart
+        pair = x // 2
+        chroma_row = quad_row - quad_row % 2
+        probe = pair == model.QUAD_COLUMNS - 1
+        chroma_row = np.where(probe & (quad_row == 1), 1, chroma_row)
+        chroma_row = np.where(probe & (quad_row == 23), 33, chroma_row)
+        return 16 * (2 * pair + x % 2), 16 * (2 * chroma_row + y % 2)
 
     if case.motion == "chroma_pinned":
         # Put the quad's chroma on pair (column mod 16, chroma row) with zero fractions
@@ -738,6 +755,37 @@ def check_conflict_free(cfg, crd_beats):
                                  f"has a bank conflict")
 
 
+def check_cache_probe(cfg, cam_beats, crd_beats, memory, frame):
+    """Check that a cache keeping the first probe's word across its slot's refill changes a pixel."""
+    first = 1 * model.QUAD_COLUMNS + model.QUAD_COLUMNS - 1
+    second = 23 * model.QUAD_COLUMNS + model.QUAD_COLUMNS - 1
+    words = []
+    for index in range(first, second + 1):
+        stripe, quad_row, _ = model.quad_position(index, cfg)
+        quad_words = model.chroma_words(cfg, stripe, quad_row, model.unpack_coordinates(crd_beats[index]))
+        odd = [word for word in quad_words if word[0] == 1]
+        if index in (first, second):
+            if len(quad_words) != 1 or len(odd) != 1:
+                raise AssertionError(f"probe beat {index} reads {sorted(quad_words)}, not one odd-bank word")
+            words.append(odd[0])
+        elif odd:
+            raise AssertionError(f"beat {index} reads the odd chroma bank between the probes")
+    if words[0] != words[1]:
+        raise AssertionError(f"the probes read bank words {words[0]} and {words[1]}")
+
+    # Give chroma row 33 row 1's word at the probe's column, as a stale cache entry would
+    stale = model.Memory(memory.words)
+    offset = 4 * (model.QUAD_COLUMNS - 1) & ~15
+    old = model.chroma_address(cfg.rd_chroma_base, cfg.pitch, 0, 1) + offset
+    new = model.chroma_address(cfg.rd_chroma_base, cfg.pitch, 0, 33) + offset
+    stale.words[new >> 4] = memory.words[old >> 4]
+    stale_frame = model.run_frame(cfg, cam_beats, crd_beats, stale)
+    if stale_frame.pix_beats[second] == frame.pix_beats[second]:
+        raise AssertionError(f"row 1's word leaves beat {second} unchanged")
+    changed = sum(a != b for a, b in zip(stale_frame.pix_beats, frame.pix_beats))
+    return second, changed
+
+
 def far_sources(cfg, crd_beats):
     """Count beats whose sources reach 19 or more luma rows below their quad row."""
     count = 0
@@ -868,6 +916,10 @@ def generate_case(case, output):
         check_conflict_free(cfg, crd_beats)
         print("  checked: no quad wants two words from one luma or chroma bank")
         stats["far_beats"] = far_sources(cfg, crd_beats)
+    if case.motion == "cache_refill":
+        beat, changed = check_cache_probe(cfg, cam_beats, crd_beats, memory, frame)
+        print(f"  checked: the probes read one odd-bank word and no beat between them reads that bank; "
+              f"row 1's word in its place changes beat {beat} and {changed} beats in all")
     if errors:
         clean = model.run_frame(cfg, cam_beats, crd_beats, memory, ())
         changed = sum(a.invalid != b.invalid for a, b in zip(frame.luma_results, clean.luma_results))

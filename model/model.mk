@@ -5,7 +5,7 @@ MODEL_PYTHON ?= python3
 MODEL_CASES := $(MODEL_DIR)/../tests/cases
 MODEL_BUILD := $(MODEL_DIR)/../build/model
 
-.PHONY: cases cases-check model-test
+.PHONY: cases cases-check model-test cache-stale-hits
 
 # Regenerate the testbench cases
 cases:
@@ -20,6 +20,10 @@ cases-check:
 	$(MODEL_PYTHON) $(MODEL_DIR)/gen_cases.py --out $(MODEL_BUILD)/cases
 	diff -r $(addprefix -x ,$(MODEL_HAND_CASES)) $(MODEL_CASES) $(MODEL_BUILD)/cases
 	@echo "committed cases match the generator"
+
+# Count the stale chroma cache hits that each case would show
+cache-stale-hits:
+	$(MODEL_PYTHON) $(MODEL_DIR)/stale_hits.py
 
 # Run the model's directed tests
 model-test:

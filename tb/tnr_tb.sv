@@ -2402,7 +2402,8 @@ module tnr_tb;
 
     names = '{"window_reach_top", "window_short_stripes", "window_short_stripes_h64", "window_stale_stripe",
               "window_stale_stripe_h74", "window_error_sticky", "window_error_sticky_x32", "window_error_chroma",
-              "window_newest_row", "window_fill_pressure", "window_error_parts", TALL_CASE};
+              "window_newest_row", "window_fill_pressure", "window_error_parts", "window_cache_refill",
+              TALL_CASE};
     if (case_name != "")
       names = '{case_name};
     soft_checks = 1;
