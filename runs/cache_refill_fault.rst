@@ -67,8 +67,10 @@ Results
 -------
 
 Bench built on each RTL and run as ``+test=window
-+case=window_cache_refill``; the faulty RTL's other runs by ``make sim`` in
-its worktree, with the cases of commit 1d49531:
++case=window_cache_refill``, and ``make sim`` in the faulty RTL's worktree,
+first with the bench and cases of commit 1d49531 and then with those of
+commit 281ce49, which add the case to the ``window`` run; the RTL of
+commit 281ce49 is that of 1d49531:
 
 ============================ ============= ========================================
 run                          RTL           result
@@ -76,6 +78,9 @@ run                          RTL           result
 ``window_cache_refill``      1d49531       PASS, 1152 beats, 2006 cycles
 ``window_cache_refill``      with fault    FAIL, 2 mismatches
 twelve runs, cases 1d49531   with fault    all PASS
+twelve runs, bench 281ce49   1d49531       all PASS, ``window`` 13 of 13 cases
+twelve runs, bench 281ce49   with fault    ``window`` FAIL (12 of 13 cases pass),
+                                           the other eleven PASS
 ============================ ============= ========================================
 
 The faulty RTL's two mismatches, both from the probe beat, are at the pixel-out
